@@ -312,13 +312,15 @@ proc replace_cell {inst master} {
 # ungated tree of the column that its pins face. The feed is the net whose
 # arrival gives the SRAM its clock ahead of the registers' mean by the lead,
 # because every SRAM input needs 50 ps of hold while its outputs leave 218 ps
-# after the edge.
+# after the edge. The lead is set at the fast corner, where hold binds: a
+# feed chosen at the slow corner came out 43 to 50 ps ahead there but only
+# 2 ps behind to 19 ps ahead at the fast corner.
 proc hang_srams {srams master lead_ps reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set columns [logic_columns]
   lassign [::clock_arrival::measure clk] name pins means
-  set target [expr {[dict get $means slow] * 1e12 - $lead_ps}]
+  set target [expr {[dict get $means fast] * 1e12 - $lead_ps}]
   set cell [[ord::get_db] findMaster $master]
   set index 0
   foreach name $srams {
@@ -350,8 +352,9 @@ proc hang_srams {srams master lead_ps reach_um} {
         continue
       }
       # The new buffer, driving the wire to the SRAM, adds about 25 ps and
-      # 0.6 ps per um at the slow corner (measured on the first trees).
-      set arrival [expr {[rise_arrival [$inst getName]/Y slow] * 1e12 + 25.0 + 0.6 * $distance}]
+      # 0.6 ps per um at the slow corner (measured on the first trees); the
+      # fast corner's cells take about 0.55 of the slow corner's delays.
+      set arrival [expr {[rise_arrival [$inst getName]/Y fast] * 1e12 + 0.55 * (25.0 + 0.6 * $distance)}]
       set error [expr {abs($arrival - $target)}]
       if {$best eq "" || $error < $best_error} {
         set best $net

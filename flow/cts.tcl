@@ -65,6 +65,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates with many sinks split by location
+if {$::env(GATE_CLONE_SINKS) > 0} {
+  source flow/gate_clones.tcl
+  clone_gates $::env(GATE_CLONE_SINKS)
+}
+
 # Tree
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set buffers $::env(CTS_BUFFERS)
@@ -97,6 +103,14 @@ if {$::env(CLOCK_SPINE)} {
 hang_srams $srams [lindex $buffers 0] $::env(SRAM_CLOCK_LEAD_PS) 80
 
 estimate_parasitics -placement
+
+# Scan chains reordered by clock arrival within windows
+if {$::env(SCAN_WINDOW) > 0} {
+  source flow/scan_restitch.tcl
+  scan_restitch $::env(SCAN_WINDOW)
+  estimate_parasitics -placement
+}
+
 report_clock_skew
 report_clock_latency
 

@@ -60,11 +60,13 @@ PLACE_TIMING_DRIVEN ?= 0
 SETUP_MARGIN_PS     ?= 0
 REPAIR_TNS_PCT      ?= 100
 GPL_SETTINGS        = $(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN)
-REPAIR_SETTINGS     = $(SETUP_MARGIN_PS) $(REPAIR_TNS_PCT)
+# Free sites east of each cell at legalization, for pin access
+DPL_PAD_SITES       ?= 1
+REPAIR_SETTINGS     = $(SETUP_MARGIN_PS) $(REPAIR_TNS_PCT) $(DPL_PAD_SITES)
 
 export DESIGN_TOP FLOW_DIR FLOW_THREADS PLATFORM_DIR CLOCK_PERIOD_PS DONT_USE_CELLS
 export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN_UM TAP_DISTANCE_UM
-export PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN_PS REPAIR_TNS_PCT
+export PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN_PS REPAIR_TNS_PCT DPL_PAD_SITES
 export FLOW_SDC_FILE = $(FLOW_SDC)
 export SS_LIB_FILES = $(SS_LIBS)
 export LEF_FILES = $(CELL_LEFS)
@@ -189,22 +191,26 @@ CLOCK_SPINE     ?= 1
 CTS_PAD_BUFFERS ?= BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # SRAM clock ahead of the registers' mean, for the SRAM inputs' 50 ps hold
 SRAM_CLOCK_LEAD_PS ?= 60
+# Largest sink count of a clock gate before it is cloned (0: none)
+GATE_CLONE_SINKS ?= 24
+# Flops per window of a scan chain reordered by clock arrival (0: none)
+SCAN_WINDOW ?= 24
 CTS_SETTINGS   = $(CTS_BUFFERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN_PS) $(HOLD_SCAN_PATHS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) \
-                 $(CLOCK_SPINE) $(CTS_PAD_BUFFERS) $(SRAM_CLOCK_LEAD_PS) $(REPAIR_SETTINGS)
+                 $(CLOCK_SPINE) $(CTS_PAD_BUFFERS) $(SRAM_CLOCK_LEAD_PS) $(GATE_CLONE_SINKS) $(SCAN_WINDOW) $(REPAIR_SETTINGS)
 # Global-route capacity held back per layer; M2 carries the cells' pin access.
-GRT_ADJUSTMENTS ?= M2 0.4 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+GRT_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 GRT_REPAIR ?= 1
 GRT_SETTINGS   = $(GRT_ADJUSTMENTS) $(GRT_REPAIR) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS)
 
 export FF_LIB_FILES = $(FF_LIBS)
 export CTS_BUFFERS CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_SCAN_PATHS HOLD_BUFFER_PCT HOLD_SETUP_GUARD_PS GRT_ADJUSTMENTS GRT_REPAIR
-export CLOCK_SPINE CTS_PAD_BUFFERS SRAM_CLOCK_LEAD_PS
+export CLOCK_SPINE CTS_PAD_BUFFERS SRAM_CLOCK_LEAD_PS GATE_CLONE_SINKS SCAN_WINDOW
 
 .PHONY: cts grt
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 
-$(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb $(SDC_INPUTS) flow/load.tcl flow/cts.tcl flow/clock_report.tcl flow/clock_spine.tcl FORCE
+$(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.odb $(SDC_INPUTS) flow/load.tcl flow/cts.tcl flow/clock_report.tcl flow/clock_spine.tcl flow/gate_clones.tcl flow/scan_restitch.tcl FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.stamp

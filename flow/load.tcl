@@ -18,6 +18,12 @@ proc load_stage {odb {with_sdc 1}} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
+  # Legalization leaves DPL_PAD_SITES free sites east of every cell, so that
+  # neighbours' pins on M1 and their M2 access keep apart.
+  if {[info exists ::env(DPL_PAD_SITES)] && $::env(DPL_PAD_SITES) > 0} {
+    set_placement_padding -global -right $::env(DPL_PAD_SITES)
+  }
+
   # Signals stay on M1 to M7, and M8 and M9 carry supply only.
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25

@@ -31,7 +31,7 @@ plain = re.compile(r"^DFFHQNx[1-3]_ASAP7_75t_(L|R|SL)$")
 with open(f"{flow_dir}/1_synth.sync") as listing:
     prefixes = [line.strip() for line in listing if line.strip()]
 first_stage = re.compile(
-    "^(" + "|".join(re.escape(prefix) for prefix in prefixes) + r")(\[\d+\])?\$"
+    "^(" + "|".join(re.escape(prefix) for prefix in prefixes) + r")(\[\d+\])?(\$|_reg$)"
 ) if prefixes else None
 
 scan_enable = block.findBTerm("scan_en")

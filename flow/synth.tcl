@@ -36,7 +36,11 @@ close $stages
 synth -top $top -run fine: -noabc
 chformal -remove
 delete t:\$print
-renames -wire
+# Flops keep the name of the register bit that they drive, so that the
+# netlist's registers match the RTL's by name. (Tcl's own rename shadows
+# Yosys's command here, hence the yosys prefix.)
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
 opt -purge
 
 # Flops

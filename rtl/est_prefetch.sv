@@ -196,16 +196,26 @@ module est_prefetch #(
 
   assign other = ~first_q;
 
+  // The buffer that came first writes first, and the other follows in the
+  // same cycle once the first is finishing. Both are named by first_q, and
+  // the per-buffer signals are selected from them without indexed writes,
+  // which would make a combinational loop of write_now in the RTL.
+  logic first_now;
+  logic other_now;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       pick[b] = pick_q[b];
     end
-    write_now[first_q] = busy[first_q] & loaded_q[first_q];
-    first_finishing = write_now[first_q] && (mask_q[first_q] & ~pick[first_q]) == 8'd0;
-    write_now[other] = busy[other] & loaded_q[other] & (!busy[first_q] | first_finishing);
-    port_pointer[first_q] = pointer_q;
-    port_pointer[other] = pointer_q + 5'(write_now[first_q]);
   end
+
+  assign first_now       = busy[first_q] & loaded_q[first_q];
+  assign first_finishing = first_now && (mask_q[first_q] & ~pick[first_q]) == 8'd0;
+  assign other_now       = busy[other] & loaded_q[other] & (!busy[first_q] | first_finishing);
+  assign write_now[0]    = first_q ? other_now : first_now;
+  assign write_now[1]    = first_q ? first_now : other_now;
+  assign port_pointer[0] = first_q ? pointer_q + 5'(first_now) : pointer_q;
+  assign port_pointer[1] = first_q ? pointer_q : pointer_q + 5'(first_now);
 
   always_comb begin
     picked[0] = '0;

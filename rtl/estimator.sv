@@ -714,7 +714,14 @@ module estimator #(
     end
   end
 
-  assign est_tp_read_piece = word0[32*est_tp_read_index +: 32];
+  // Table read piece
+  // The register bank holds the index from its Select state on and takes the
+  // piece in Decode, so the piece is registered here at the end of Select:
+  // the bank's answer then starts from a flop instead of a round trip from
+  // its address register through this multiplexer and back.
+  always_ff @(posedge clk) begin
+    est_tp_read_piece <= word0[32*est_tp_read_index +: 32];
+  end
 
   // checks
   assert property (@(posedge clk) disable iff (rst) !ta_overflow);

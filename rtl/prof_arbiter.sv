@@ -267,6 +267,10 @@ module prof_arbiter (
     assign word_register[32*i +: 32] = piece;
   end
 
-  assign prof_tp_read_piece = word_register[32*prof_tp_read_index +: 32];
+  // Table read piece, registered at the end of the register bank's Select
+  // state for the bank's answer in Decode (as in the estimator)
+  always_ff @(posedge clk) begin
+    prof_tp_read_piece <= word_register[32*prof_tp_read_index +: 32];
+  end
 
 endmodule

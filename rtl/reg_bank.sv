@@ -625,6 +625,8 @@ module reg_bank #(
 
   assign est_tp_piece_index  = access_addr[2:0];
   assign est_tp_piece_data   = access_wdata;
+  // The arbiters register the read piece at the end of Select from this
+  // index, and the answer in Decode takes it from there.
   assign est_tp_read_index   = access_addr[2:0];
   assign est_tp_cmd_commit   = access_wdata[0];
   assign est_tp_cmd_word     = table_word;

@@ -150,8 +150,9 @@ module tb_estimator #(
     est_tp_cmd_valid = 1'b0;
     while (!est_tp_cmd_done) @(negedge clk);
     for (int i = 0; i < 8; i++) begin
+      // The piece is registered: it follows its index at the next rising edge.
       est_tp_read_index = 3'(i);
-      #0.1;
+      @(negedge clk);
       value[32*i +: 32] = est_tp_read_piece;
     end
   endtask

@@ -1,4 +1,5 @@
-// Estimate table port stand-in with a fixed five-cycle command time
+// Estimate table port stand-in with a fixed five-cycle command time; the read
+// piece is registered, one cycle after its index, as the arbiters give it
 module est_table_stub (
   input  logic        clk,
   input  logic        rst,
@@ -47,6 +48,8 @@ module est_table_stub (
     end
   end
 
-  assign read_piece = word[32*read_index +: 32];
+  always_ff @(posedge clk) begin
+    read_piece <= word[32*read_index +: 32];
+  end
 
 endmodule
