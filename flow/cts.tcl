@@ -104,10 +104,10 @@ hang_srams $srams [lindex $buffers 0] $::env(SRAM_CLOCK_LEAD_PS) 80
 
 estimate_parasitics -placement
 
-# Scan chains reordered by clock arrival within windows
+# Scan chains reordered by the clock tree within windows
 if {$::env(SCAN_WINDOW) > 0} {
   source flow/scan_restitch.tcl
-  scan_restitch $::env(SCAN_WINDOW)
+  scan_restitch $::env(SCAN_WINDOW) $::env(SCAN_ORDER)
   estimate_parasitics -placement
 }
 

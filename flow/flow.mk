@@ -193,10 +193,12 @@ CTS_PAD_BUFFERS ?= BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp
 SRAM_CLOCK_LEAD_PS ?= 60
 # Largest sink count of a clock gate before it is cloned (0: none)
 GATE_CLONE_SINKS ?= 24
-# Flops per window of a scan chain reordered by clock arrival (0: none)
+# Flops per window of a scan chain reordered by the clock tree (0: none),
+# and the order within a window: arrival or tree (flow/scan_restitch.tcl)
 SCAN_WINDOW ?= 24
+SCAN_ORDER  ?= arrival
 CTS_SETTINGS   = $(CTS_BUFFERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN_PS) $(HOLD_SCAN_PATHS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) \
-                 $(CLOCK_SPINE) $(CTS_PAD_BUFFERS) $(SRAM_CLOCK_LEAD_PS) $(GATE_CLONE_SINKS) $(SCAN_WINDOW) $(REPAIR_SETTINGS)
+                 $(CLOCK_SPINE) $(CTS_PAD_BUFFERS) $(SRAM_CLOCK_LEAD_PS) $(GATE_CLONE_SINKS) $(SCAN_WINDOW) $(SCAN_ORDER) $(REPAIR_SETTINGS)
 # Global-route capacity held back per layer; M2 carries the cells' pin access.
 GRT_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 GRT_REPAIR ?= 1
@@ -204,7 +206,7 @@ GRT_SETTINGS   = $(GRT_ADJUSTMENTS) $(GRT_REPAIR) $(HOLD_MARGIN_PS) $(HOLD_BUFFE
 
 export FF_LIB_FILES = $(FF_LIBS)
 export CTS_BUFFERS CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_SCAN_PATHS HOLD_BUFFER_PCT HOLD_SETUP_GUARD_PS GRT_ADJUSTMENTS GRT_REPAIR
-export CLOCK_SPINE CTS_PAD_BUFFERS SRAM_CLOCK_LEAD_PS GATE_CLONE_SINKS SCAN_WINDOW
+export CLOCK_SPINE CTS_PAD_BUFFERS SRAM_CLOCK_LEAD_PS GATE_CLONE_SINKS SCAN_WINDOW SCAN_ORDER
 
 .PHONY: cts grt
 cts: $(FLOW_DIR)/5_cts.odb
@@ -243,7 +245,20 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.stamp
 	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_route.log flow/route.tcl
 	@test -s $@
 
-$(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/7_route.odb flow/load.tcl flow/final.tcl FORCE
+# Timing repair on the routed database with extracted parasitics (ECO)
+ECO_REPAIR ?= 1
+export ECO_REPAIR
+.PHONY: eco
+eco: $(FLOW_DIR)/7_eco.odb
+
+$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/eco.tcl FORCE
+	$(call stamp,$(ECO_REPAIR) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
+	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_eco.log flow/eco.tcl
+	@test -s $@
+
+$(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/7_eco.odb flow/load.tcl flow/final.tcl FORCE
 	$(call stamp,$(FILL_CELLS))
 
 $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/8_final.stamp

@@ -1,16 +1,22 @@
-# Scan chains reordered by clock arrival once the tree stands
+# Scan chains reordered by the clock tree once it stands
 #
 # The chains are stitched by location after global placement, west to east in
-# bands. Neighbouring flops there often hang on different clock gates, whose
-# arrivals differ by up to 40 ps at the fast corner, while a shift hop (QN to
-# the next SI) holds only where the capturing flop's clock comes less than
-# about 25 ps after the launching one's. So each chain keeps its route and is
-# cut into windows of SCAN_WINDOW consecutive flops, and the flops of a window
-# are reordered by their clock arrival at the fast corner, rising in one
-# window and falling in the next. Each hop then goes between flops whose
-# arrivals lie close together, and a window's last flop meets the next
-# window's first near the same end of the range. Window by window, a chain
-# still runs west to east (and east then west for the cfg_clk chain).
+# bands. Neighbouring flops there often hang on different clock gates. A shift
+# hop (QN to the next SI) between two branches of the tree sees their skew and
+# also the on-chip variation of both branches below their common point (5%
+# early and late): about 20 ps on the 190 ps that two gate groups do not
+# share, which with the hold uncertainty and margin asks for a delay cell on
+# most such hops. So each chain keeps its route and is cut into windows of
+# SCAN_WINDOW consecutive flops, and the flops of a window are sorted by a key
+# (SCAN_ORDER), rising in one window and falling in the next, so that a
+# window's last flop and the next window's first lie close in that key:
+#   arrival  the clock arrival at the fast corner, which keeps every hop's
+#            skew small;
+#   tree     the clock path (the names of the tree's cells from the port down,
+#            compared as text), which runs through one leaf after another and
+#            so also keeps most hops on one branch.
+# Window by window, a chain still runs west to east (and east then west for
+# the cfg_clk chain).
 
 # Flops of chain index, first to last, traced back from its output port
 # through the buffers between the hops. Returns {flops head_net tail_iterm
@@ -67,13 +73,16 @@ proc scan_chain_trace {index} {
   error "scan restitch: chain $index does not end"
 }
 
-proc scan_restitch {window} {
+proc scan_restitch {window key} {
+  if {$key ni {arrival tree}} {
+    error "scan restitch: order by arrival or tree, not $key"
+  }
   set block [ord::get_db_block]
   set chains 0
   while {[$block findBTerm "scan_out\[$chains\]"] ne "NULL"} {
     incr chains
   }
-  # Fast-corner arrival of every register clock pin
+  # Fast-corner arrival of every register clock pin, for the report
   set arrival {}
   foreach clock {clk cfg_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -86,7 +95,7 @@ proc scan_restitch {window} {
     lassign [scan_chain_trace $index] flops head tail hop_buffers
     set before [scan_chain_steps $flops $arrival]
 
-    # Windows in chain order, each sorted by arrival, alternately rising and falling
+    # Windows in chain order, each sorted by the key, alternately rising and falling
     set order {}
     set rising 1
     for {set start 0} {$start < [llength $flops]} {incr start $window} {
@@ -94,9 +103,10 @@ proc scan_restitch {window} {
         if {![dict exists $arrival [$inst getName]]} {
           error "scan restitch: no clock arrival at [$inst getName]"
         }
-        list $inst [dict get $arrival [$inst getName]]
+        list $inst [expr {$key eq "tree" ? [clock_path $inst] : [dict get $arrival [$inst getName]]}]
       }]
-      set part [lsort -real -index 1 [expr {$rising ? "-increasing" : "-decreasing"}] $part]
+      set part [lsort [expr {$key eq "tree" ? "-ascii" : "-real"}] -index 1 \
+        [expr {$rising ? "-increasing" : "-decreasing"}] $part]
       lappend order {*}[lmap pair $part {lindex $pair 0}]
       set rising [expr {!$rising}]
     }
@@ -132,25 +142,48 @@ proc scan_restitch {window} {
         incr removed
       }
     }
-    lassign $before worst_before late_before
-    lassign [scan_chain_steps $order $arrival] worst_after late_after
-    puts [format "scan restitch: chain %2d, %4d flops, largest rise between hops %.1f ps before, %.1f ps after; hops over 15 ps %d before, %d after" \
-      $index [llength $order] [expr {$worst_before * 1e12}] [expr {$worst_after * 1e12}] $late_before $late_after]
+    lassign $before worst_before late_before leaves_before
+    lassign [scan_chain_steps $order $arrival] worst_after late_after leaves_after
+    puts [format "scan restitch: chain %2d, %4d flops; hops between leaf nets %4d before, %4d after; largest rise of arrival %.1f ps before, %.1f ps after; hops over 15 ps %d before, %d after" \
+      $index [llength $order] $leaves_before $leaves_after [expr {$worst_before * 1e12}] [expr {$worst_after * 1e12}] \
+      $late_before $late_after]
   }
   puts "scan restitch: $removed buffers of old hops removed"
 }
 
-# Largest rise of clock arrival from one flop of a chain to the next, and the
-# number of hops whose capture comes more than 15 ps after their launch
+# Clock path of a register: the tree's cells from the port down to its clock
+# pin, as one string
+proc clock_path {inst} {
+  set cells {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set cells [linsert $cells 0 [$cell getName]]
+    set net [[$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return [join $cells /]
+}
+
+# Largest rise of clock arrival from one flop of a chain to the next, the
+# number of hops whose capture comes more than 15 ps after their launch, and
+# the number of hops between flops on different leaf nets of the tree
 proc scan_chain_steps {flops arrival} {
   set worst -1.0
   set late 0
+  set leaves 0
   foreach launch [lrange $flops 0 end-1] capture [lrange $flops 1 end] {
     set rise [expr {[dict get $arrival [$capture getName]] - [dict get $arrival [$launch getName]]}]
     set worst [expr {max($worst, $rise)}]
     if {$rise > 15e-12} {
       incr late
     }
+    if {[[[$launch findITerm CLK] getNet] getName] ne [[[$capture findITerm CLK] getNet] getName]} {
+      incr leaves
+    }
   }
-  return [list $worst $late]
+  return [list $worst $late $leaves]
 }

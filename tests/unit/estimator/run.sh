@@ -8,7 +8,7 @@ scenarios=${SCENARIOS:-"edges_4k runs_8k dense_4k pairs_8k sparse_4k gaps_8k all
 # slot 0 of the second symbol depends on an update two cycles before it, so the
 # FIFO runs empty.
 misses=${MISSES:-"edgepair_4k"}
-taps=${TAPS:-12}
+taps=${TAPS:-8}
 mkdir -p "$work"
 
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \

@@ -1,0 +1,140 @@
+# Timing repair on the routed database with extracted parasitics, as an ECO
+#
+# The routed wires are extracted and read for both corners, setup and then
+# hold are repaired, and only the new and resized cells are legalized (the
+# rest are locked meanwhile). The wires of every net that such a cell touches
+# are destroyed, and the global and detailed routers route those nets again.
+# With ECO_REPAIR=0, or where no cell changes, the routed database passes on
+# unchanged.
+
+# Corners
+set slow_libs $::env(SS_LIB_FILES)
+set fast_libs $::env(FF_LIB_FILES)
+set ::env(SS_LIB_FILES) {}
+define_corners slow fast
+source flow/load.tcl
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set dont_use_cells {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  lappend dont_use_cells {*}[get_lib_cells -quiet */$pattern]
+}
+
+load_stage $flow_dir/7_route.odb 0
+set_dont_use $dont_use_cells
+set reports $flow_dir/reports
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires, read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $flow_dir/7_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/7_route.spef
+}
+
+# The port budgets count from the registers' mean arrival, so the SDC is read
+# once the parasitics give the tree its latencies.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+proc report_eco_slacks {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %-4s setup WNS %8s TNS %10s hold WNS %8s" $label $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 1]]
+  }
+}
+report_eco_slacks "routed"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The moves that keep every routed net's pins are left out: buffer removal
+# and pin swaps would leave wires on pins that changed nets.
+if {$::env(ECO_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+    -sequence "sizeup,buffer,vt_swap"
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use [get_lib_cells */HB*]
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_GUARD_PS) \
+                -max_buffer_percent $::env(HOLD_BUFFER_PCT)} hold_error]} {
+    puts "hold repair stopped: $hold_error"
+  }
+  set_dont_use [get_lib_cells */HB*]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Cells that the repair added or resized
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set removed 0
+dict for {name master} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco: [llength $changed] cells added or resized, $removed removed"
+
+if {[llength $changed] || $removed} {
+  # Only the changed cells move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed lose their wires and are routed again.
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  # Nets that lost a removed buffer's pins are those with an open pin list
+  # now; every signal net without a complete route is taken too.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  global_connect
+}
+
+write_db $flow_dir/7_eco.odb
