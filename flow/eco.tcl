@@ -61,27 +61,41 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The moves that keep every routed net's pins are left out: buffer removal
-# and pin swaps would leave wires on pins that changed nets.
+# Slew and capacitance are repaired with scan_en free, so that its own net
+# is judged too. Hold is repaired in each mode's state of scan_en (shift
+# hops with 1, functional paths with 0), which leaves the paths into SE
+# pins, which no mode times, alone.
 if {$::env(ECO_REPAIR)} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  report_eco_slacks "after design repair"
+  # Buffer removal and pin swaps are left out: they would leave routed wires
+  # on pins that changed nets.
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
     -sequence "sizeup,buffer,vt_swap"
-  unset_case_analysis [get_ports scan_en]
+  report_eco_slacks "after setup repair"
   unset_dont_use [get_lib_cells */HB*]
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_GUARD_PS) \
-                -max_buffer_percent $::env(HOLD_BUFFER_PCT)} hold_error]} {
-    puts "hold repair stopped: $hold_error"
+  foreach value {1 0} {
+    set_case_analysis $value [get_ports scan_en]
+    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_GUARD_PS) \
+                  -max_buffer_percent $::env(HOLD_BUFFER_PCT)} hold_error]} {
+      puts "hold repair with scan_en $value stopped: $hold_error"
+    }
   }
   set_dont_use [get_lib_cells */HB*]
   set_case_analysis 0 [get_ports scan_en]
+  report_eco_slacks "after hold repair"
 }
 
 # Cells that the repair added or resized
 set changed {}
+set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+    dict set changed_names $name 1
   }
 }
 set removed 0
@@ -96,7 +110,7 @@ if {[llength $changed] || $removed} {
   # Only the changed cells move in legalization.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -137,4 +151,5 @@ if {[llength $changed] || $removed} {
   global_connect
 }
 
+report_check_types -max_slew -max_capacitance -max_fanout
 write_db $flow_dir/7_eco.odb

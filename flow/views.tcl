@@ -26,6 +26,10 @@ if {$view eq "physical"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/demod_slice.spef
+  # write_spef only warns where nothing was extracted.
+  if {![file exists $views/demod_slice.spef] || [file size $views/demod_slice.spef] == 0} {
+    error "views: no SPEF written; is the database routed?"
+  }
   exit
 }
 
