@@ -195,8 +195,8 @@ SRAM_CLOCK_LEAD_PS ?= 60
 GATE_CLONE_SINKS ?= 24
 # Flops per window of a scan chain reordered by the clock tree (0: none),
 # and the order within a window: arrival or tree (flow/scan_restitch.tcl)
-SCAN_WINDOW ?= 24
-SCAN_ORDER  ?= arrival
+SCAN_WINDOW ?= 32
+SCAN_ORDER  ?= tree
 CTS_SETTINGS   = $(CTS_BUFFERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN_PS) $(HOLD_SCAN_PATHS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) \
                  $(CLOCK_SPINE) $(CTS_PAD_BUFFERS) $(SRAM_CLOCK_LEAD_PS) $(GATE_CLONE_SINKS) $(SCAN_WINDOW) $(SCAN_ORDER) $(REPAIR_SETTINGS)
 # Global-route capacity held back per layer; M2 carries the cells' pin access.

@@ -66,6 +66,14 @@ density overflow, and in the second table the global router's.
      - 0.0986
      - not run
      - 25,121 (90,435 cells)
+   * - TAPS 8, table read piece registered, flop names kept (Second pass: registered table read, cloned clock gates, reordered chains)
+     - placement
+     - -6.52
+     - -42.1
+     - +5.99
+     - 0.0986
+     - not run
+     - 25,169 (90,708 cells)
 
 Runs past placement
 -------------------
@@ -121,6 +129,22 @@ Runs past placement
      - 0 on every layer
      - 35,471 router violations after the first pass
      - 27,156 after the tree (106,222 cells)
+   * - flow run of ``3b0d54f``: clock gates cloned, chains reordered by arrival, one free site per cell (Second pass: registered table read, cloned clock gates, reordered chains)
+     - ROUTE_STAGE
+     - -34.3 (global route, after repair)
+     - -428.8
+     - +10.6 slow, -2.6 fast (global route)
+     - 0 on every layer
+     - ROUTE_DRC
+     - 27,249 after the tree (105,153 cells)
+   * - second tree on the same placement, chains by clock path (Second pass: registered table read, cloned clock gates, reordered chains)
+     - clock tree
+     - -44.4 (placement estimates)
+     - -493.5
+     - -21.5 slow, -11.4 fast
+     - not run
+     - not run
+     - 27,060 (103,286 cells)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

@@ -153,8 +153,8 @@ nearly all their clock path. The second tree (same placement,
 clock path's cell names: hops between leaf nets fell from 12,369 to 5,278,
 hold buffers from 6,805 to 4,951, and cells from 105,153 to 103,286, with
 setup at the end of the stage -44.4 ps (TNS -493.5). It was too late to
-route, so the flow's default stays ``arrival``; ``tree`` is the next run's
-setting.
+route it. The flow's default is now ``tree`` with windows of 32, which has run
+through the tree stage only.
 
 Each clone adds a branch whose clock pin needs padding to the latest group:
 the tree now has 3,183 delay buffers against 1,245 in the first pass, and
