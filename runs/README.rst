@@ -130,12 +130,12 @@ Runs past placement
      - 35,471 router violations after the first pass
      - 27,156 after the tree (106,222 cells)
    * - flow run of ``3b0d54f``: clock gates cloned, chains reordered by arrival, one free site per cell (Second pass: registered table read, cloned clock gates, reordered chains)
-     - ROUTE_STAGE
+     - detailed route, stopped after its third pass (not converged)
      - -34.3 (global route, after repair)
      - -428.8
      - +10.6 slow, -2.6 fast (global route)
      - 0 on every layer
-     - ROUTE_DRC
+     - 32,805, 4,922 and 3,908 router violations after the first three passes
      - 27,249 after the tree (105,153 cells)
    * - second tree on the same placement, chains by clock path (Second pass: registered table read, cloned clock gates, reordered chains)
      - clock tree

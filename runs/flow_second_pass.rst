@@ -160,3 +160,43 @@ Each clone adds a branch whose clock pin needs padding to the latest group:
 the tree now has 3,183 delay buffers against 1,245 in the first pass, and
 every group sits behind up to four of them. That depth below the common
 point is what the derating works on.
+
+Detailed route
+--------------
+
+``make route`` on the global route database (14 threads, end iteration 64)
+was stopped in its fourth pass after three hours; the router's own lines for
+each pass (violations by type and layer at the end of the third)::
+
+   [INFO DRT-0199]   Number of violations = 32805.   (pass 0, 48 min 43 s)
+   [INFO DRT-0199]   Number of violations = 4922.    (pass 1, 79 min 23 s)
+   [INFO DRT-0199]   Number of violations = 3908.    (pass 2, 49 min 5 s)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     97      0     93      0     15      0      7      0
+   EOL                  0    118      0     44      0     97      0     21      0      5      0      1
+   Metal Spacing      236     93      0    574      0    147      0     44      0     18      0      2
+   Recheck              8    379      0    258      0     27      0      0      0      0      0      0
+   Short                0     99      2    129      1    113      4     19      0      4      0      0
+   eolKeepOut           0    531      0    173      0    441      0     87      0     18      0      3
+
+Peak memory was 42.1 GB. The wires came to 792,572 um with 1.18 million vias,
+642,085 of them from M2 to M3. The first pass of the previous run had left
+35,471; the second pass now cuts the count by seven, where the previous run's
+had not finished in an hour, but the third removed only a fifth of what was
+left, at 49 minutes a pass.
+
+The globally routed picture shows why the router works so long: the global
+placer packs the cells to its target density of 0.62 in clumps, while the
+standard cells fill only about 39% of the core area outside the SRAMs (44% after the
+tree), and leaves the rest of the columns empty. No overflow is reported at
+global route, but the clumps carry most of the pins.
+
+Next run, judged by the count after the first detailed-route pass:
+
+- chains ordered by clock path (the default now), for about 1,850 fewer
+  hold buffers;
+- a lower placement density, near the cells' share of the free area, so that
+  the clumps spread;
+- hold repair in the tree and global route stages with ``scan_en`` held at 1
+  and then at 0, as the ECO stage does, so that no delay cell goes on a
+  path into an SE pin.

@@ -44,10 +44,24 @@ Changes since the freeze
        ``u_reg_bank.u_table_word_gate.u_icg/ENA`` -239.67 ps, the worst
        setup endpoint, through the write rules from
        ``u_reg_bank.access_wdata[0]``
-     - register unit bench, four-state run and ``make test``; not yet through
-       the flow
+     - register unit bench, four-state run and ``make test``; through the
+       flow of ``3b0d54f``
+   * - The estimator and the profile arbiter register the table read piece at
+       the end of ``Select``.
+     - placement in the CI dry run of ``e16312d``: the round trip from
+       ``u_reg_bank.access_addr[1]`` to ``u_reg_bank.bank_rdata[21]``,
+       -143.3 ps
+     - register and estimator unit benches (reading the piece one edge after
+       its index), ``make test``; placement of ``3b0d54f`` at -6.52 ps
+   * - ``est_prefetch`` selects ``write_now`` and ``port_pointer`` without
+       indexed writes.
+     - ``rtl`` check on the placement of ``4a07ce4``: 28 loops through
+       ``u_estimator.u_prefetch.write_now`` only in the RTL
+     - Yosys ``check`` (no loop; one in the previous version), estimator unit
+       bench, ``make test``
 
-The outline stays as frozen: the change adds one flop.
+The outline stays as frozen: the changes add 65 flops, and the floorplan of
+``3b0d54f`` came out at the same 388.80 x 129.60 um.
 
 A dry run of CI on a clean clone of ``e16312d`` placed the changed RTL with
 hold met and setup missed by 143.3 ps (ideal clocks), on the table read round
