@@ -83,7 +83,9 @@ Flow run of ``3b0d54f``
        spine's four); group means 503.1 to 525.9 ps (mean 513.4) slow, 289.2 to
        315.2 ps (mean 303.4) fast
    * - tree: SRAM clocks
-     - 17 to 47 ps ahead of the mean at the fast corner, 65 to 109 ps at the slow
+     - 17 to 47 ps ahead of the mean at the fast corner, 66 to 109 ps at the slow
+       (the target was 60 ps at the fast corner: the estimate of the new
+       buffer and its wire, scaled from the slow corner, is short)
    * - tree: chains
      - hops whose capture clock comes more than 15 ps after the launch: 78
        before the reorder, 4 after

@@ -27,7 +27,9 @@ after three passes with 3,908 violations left, so there is no routed
 database, GDS or full sign-off run yet, and the timing figures are
 global-route estimates at the slow corner. Every timing figure rests on the
 SRAM's typical-only model and is an estimate. This design is flat, so there is no flat timing across levels
-to script.
+to script. A dry run of CI (`.ci/run` on a clean clone of `ca1d870`, empty
+HOME) passed in 37 minutes and placed the design exactly as the flow run did
+(WNS -6.52 ps, 90,708 cells).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -37,7 +39,7 @@ to script.
 | Port registers | within 50 ps of the mean clock arrival at SS and FF | worst -36.0 ps SS, -31.2 ps FF (`clk`); +3.2 ps (`cfg_clk`) | global route stage |
 | Register-port clock | 250 MHz, asynchronous, 120 ps | constrained; crossings pass with four listed schemes | `signoff --only crossings` on the placed database |
 | Modes | functional, scan shift at 100 MHz | both SDCs pass the early sign-off | `make early` |
-| Scan | full scan, 16 chains | 16 chains (15 of 1,121 or 1,122 `clk` flops, one of 98 `cfg_clk` flops); reordered by clock arrival after the tree | `check_floorplan.py`, tree stage |
+| Scan | full scan, 16 chains | 16 chains (15 of 1,121 or 1,122 `clk` flops, one of 98 `cfg_clk` flops); shift simulation passes every chain on the placement; reordered by clock arrival after the tree | `check_floorplan.py`, `tests/scan/run.sh`, tree stage |
 | Clock gating | throughout | 91.3% of `clk` flops behind a gate | `check_cells.py` |
 | Throughput | at least 500 subcarriers per us | 501 | bench `test=workload` |
 | Outline | 3:1, long edges north and south, 52% starting utilization | 388.80 x 129.60 um die, 51.91% at floorplan; frozen (run record "RTL freeze") | `check_floorplan.py` |
