@@ -202,3 +202,16 @@ Next run, judged by the count after the first detailed-route pass:
 - hold repair in the tree and global route stages with ``scan_en`` held at 1
   and then at 0, as the ECO stage does, so that no delay cell goes on a
   path into an SE pin.
+
+Sign-off checks on the placed database
+--------------------------------------
+
+With a copy of the sign-off configuration that names ``4_place.odb`` of this
+run as the final database: ``structure`` and ``equiv`` pass (6 of 6 each),
+``crossings`` passes (6 of 6) once the entries name the ``_reg`` flops (it
+failed on the old names), and ``gatesim`` passes on the synthesized and the
+placed netlists (22 of 22, 3,023 s). ``rtl`` had not finished after an hour
+and has no verdict. ``make early`` passes (placement, exceptions,
+constrained, sdc), as do ``check_floorplan.py`` and ``check_cells.py``. A dry
+run of CI on a clean clone of ``ca1d870`` passed in 37 minutes, with the
+scan shift simulation through all 16 chains of the same placement (101 s).

@@ -99,8 +99,11 @@ Open:
   `make signoff` and `make views` are written but have not completed. The
   next run: chains by clock path, a lower placement density, and hold repair
   with `scan_en` held in each mode (run record "Second pass").
-- The `rtl` check has not yet run on this RTL (see below for the placed
-  trial).
+- The `rtl` check on the placed database of `3b0d54f` had not finished
+  after an hour and is not counted (no verdict); its previous failure's
+  causes, the flops that synthesis renamed and the loops of `est_prefetch`,
+  are mended. `gatesim` on the same synthesized and placed netlists passes
+  (22 of 22).
 - The bench runs take 84 s together, against the 40 s that the test plan
   aimed at; the overrun run alone needs about 520,000 cycles before the ring
   can overflow.
