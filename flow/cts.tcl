@@ -91,17 +91,27 @@ if {$::env(CLOCK_SPINE)} {
     -repair_clock_nets
 }
 set_propagated_clock [all_clocks]
+# The tree's buffers are legalized before the arrivals are measured.
+detailed_placement
 estimate_parasitics -placement
 report_port_arrivals $port_regs $reports/5_cts_port_arrivals_tree.txt
+# Padding buffers go in beside their gates, so the groups are balanced again
+# after they have been legalized, where they drive the wires they will keep.
 if {$::env(CLOCK_SPINE)} {
   foreach clock {clk cfg_clk} {
     balance_groups $clock $::env(CTS_PAD_BUFFERS)
+  }
+  detailed_placement
+  foreach clock {clk cfg_clk} {
+    balance_groups $clock $::env(CTS_PAD_BUFFERS) 3
   }
 }
 
 # SRAM clock pins back on the register tree
 hang_srams $srams [lindex $buffers 0] $::env(SRAM_CLOCK_LEAD_PS) 80
 
+# From here on the clock cells keep their places.
+detailed_placement
 estimate_parasitics -placement
 
 # Scan chains reordered by the clock tree within windows
@@ -154,8 +164,8 @@ set cells_hold [instance_count]
 puts "cells $cells_before before repair, $cells_setup after setup repair, $cells_hold after hold repair"
 puts "hold buffers added [expr {$cells_hold - $cells_setup}]"
 
-# Legalization
-detailed_placement
+# Legalization of the repair cells around the standing tree
+legalize_around_clock
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

@@ -119,7 +119,7 @@ report_route_slacks "global route"
 # nets that it touched.
 proc reroute {} {
   global_route -start_incremental
-  detailed_placement
+  legalize_around_clock
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }

@@ -29,6 +29,33 @@ proc load_stage {odb {with_sdc 1}} {
   set_global_routing_layer_adjustment M2-M7 0.25
 }
 
+# Clock tree cells: buffers and pads of the tree, SRAM clock buffers and
+# clock gates, by the names that the tree builder and flow/clock_spine.tcl give
+proc is_clock_cell {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkbuf* $name] || [string match clock_* $name] || [string match sram_clock* $name]
+                || [string match ICG* [[$inst getMaster] getName]]}]
+}
+
+# Legalization that leaves the clock tree where it stands
+# Once the tree has been legalized and measured, later legalization moves
+# only the other cells; a clock buffer pushed aside by new repair cells would
+# drive a longer wire and shift every arrival behind it.
+proc legalize_around_clock {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [is_clock_cell $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "legalized around [llength $locked] clock cells"
+}
+
 set dont_use_cells {}
 foreach pattern $::env(DONT_USE_CELLS) {
   lappend dont_use_cells {*}[get_lib_cells -quiet */$pattern]
