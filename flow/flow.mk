@@ -54,7 +54,7 @@ FLOOR_SETTINGS   = $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN_UM) $(TAP_D
 # Placement settings
 # Standard cells fill about 42% of the free core after the tree; a target
 # of 0.62 packed them into clumps, where detailed route left 3,908
-# violations after three passes (run record "Second pass to global route").
+# violations after three passes (run record "Second pass: registered table read, cloned clock gates, reordered chains").
 PLACE_DENSITY       ?= 0.50
 # The timing-driven placer spent 48 of 56 minutes in its own buffering passes
 # at this size, so global placement is routability-driven and timing is repaired
