@@ -3,10 +3,11 @@ source flow/load.tcl
 load_stage $flow_dir/6_grt.odb 0
 set reports $flow_dir/reports
 
-# The router keeps to the global route's layers, and writes its violations
-# after every pass, so that a run that does not converge shows where.
+# The router keeps to the layers that load_stage sets (set_routing_layers),
+# and writes its violations after every pass, so that a run that does not
+# converge shows where.
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 1 \
-  -top_routing_layer M7 -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 check_antennas -report_file $reports/7_route_antennas.txt
 report_design_area
 
