@@ -258,10 +258,12 @@ proc balance_groups {clock pad_masters {rounds 8} {tolerance_ps 8.0}} {
       [expr {$latest * 1e12}]]
     set added 0
     dict for {key value} $group_mean {
-      # A pad may overshoot by the tolerance at most, or the latest group
-      # would move on every round.
+      # A pad never overshoots: the delays are measured on one pad, and
+      # others drive other wires, so a pad allowed to overshoot by the
+      # tolerance made new latest groups in every round, and the mean rose
+      # by 10 to 60 ps a round (run record "Third pass").
       set short [expr {($latest - $value) * 1e12}]
-      if {$short < $tolerance_ps || ([dict size $delays] && $short + $tolerance_ps < [tcl::mathfunc::min {*}[dict values $delays]])} {
+      if {$short < $tolerance_ps || ([dict size $delays] && $short < [tcl::mathfunc::min {*}[dict values $delays]])} {
         continue
       }
       # The pad size whose delay, measured once, comes nearest the shortfall
@@ -280,11 +282,14 @@ proc balance_groups {clock pad_masters {rounds 8} {tolerance_ps 8.0}} {
         }
         set pad [pad_entry $key [lindex $pad_masters 0] $index]
       }
-      set best [lindex $pad_masters 0]
+      set best ""
       dict for {master delay} $delays {
-        if {$delay <= $short + $tolerance_ps && $delay > [dict get $delays $best]} {
+        if {$delay <= $short && ($best eq "" || $delay > [dict get $delays $best])} {
           set best $master
         }
+      }
+      if {$best eq ""} {
+        set best [lindex $pad_masters 0]
       }
       replace_cell $pad $best
       incr added
