@@ -230,6 +230,9 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.stamp
 	@test -s $@
 
 # Detailed route, filler and the GDS
+# The first part of detailed route runs DRT_FIRST_ITERATIONS passes and is
+# saved; the second continues from its wires up to DRT_END_ITERATION passes.
+DRT_FIRST_ITERATIONS ?= 1
 DRT_END_ITERATION ?= 64
 FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
               DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
@@ -241,11 +244,20 @@ route: $(FLOW_DIR)/7_route.odb
 final: $(FLOW_DIR)/8_final.odb
 gds: $(FLOW_DIR)/8_final.gds
 
-$(FLOW_DIR)/7_route.stamp: $(FLOW_DIR)/6_grt.odb flow/load.tcl flow/route.tcl FORCE
+$(FLOW_DIR)/7_1_route.stamp: $(FLOW_DIR)/6_grt.odb flow/load.tcl flow/route.tcl FORCE
+	$(call stamp,$(DRT_FIRST_ITERATIONS))
+
+$(FLOW_DIR)/7_1_route.odb: $(FLOW_DIR)/7_1_route.stamp
+	ROUTE_IN=6_grt ROUTE_OUT=7_1_route DRT_ITERATIONS=$(DRT_FIRST_ITERATIONS) \
+	  $(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_1_route.log flow/route.tcl
+	@test -s $@
+
+$(FLOW_DIR)/7_route.stamp: $(FLOW_DIR)/7_1_route.odb flow/load.tcl flow/route.tcl FORCE
 	$(call stamp,$(DRT_END_ITERATION))
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.stamp
-	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_route.log flow/route.tcl
+	ROUTE_IN=7_1_route ROUTE_OUT=7_route DRT_ITERATIONS=$(DRT_END_ITERATION) \
+	  $(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_route.log flow/route.tcl
 	@test -s $@
 
 # Timing repair on the routed database with extracted parasitics (ECO)

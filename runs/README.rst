@@ -74,6 +74,22 @@ density overflow, and in the second table the global router's.
      - 0.0986
      - not run
      - 25,169 (90,708 cells)
+   * - density 0.50, flow of ``d03263e`` and of ``c6f5ef0`` (Third pass: spread placement and a clock tree held in place)
+     - placement
+     - -6.85
+     - -50.5
+     - +5.83
+     - 0.0987
+     - not run
+     - 25,219 (90,954 cells)
+   * - density 0.45, two free sites per cell (Third pass: spread placement and a clock tree held in place)
+     - placement
+     - -4.39
+     - -40.6
+     - +9.41
+     - not read
+     - not run
+     - 25,240
 
 Runs past placement
 -------------------
@@ -145,6 +161,38 @@ Runs past placement
      - not run
      - not run
      - 27,060 (103,286 cells)
+   * - trial at density 0.50, tree legalized only at its end (Third pass: spread placement and a clock tree held in place)
+     - detailed route, stopped in its first pass
+     - -325.1 (global route, after repair)
+     - -9,782
+     - +6.5 slow, +4.8 fast (global route)
+     - 0 on every layer
+     - 12,188 router violations at 70% of the first pass (8 threads)
+     - 27,136 after the tree (103,599 cells)
+   * - trial at density 0.45, two free sites per cell (Third pass: spread placement and a clock tree held in place)
+     - global route, stopped in its setup repair
+     - -210.5 (global route, before repair)
+     - -28,136
+     - -94.0 slow, -52.9 fast (global route, before repair)
+     - 0 on every layer
+     - not run
+     - 27,194 after the tree (104,116 cells)
+   * - flow run of ``c6f5ef0``: density 0.50, tree held in place (Third pass: spread placement and a clock tree held in place)
+     - detailed route, first pass
+     - -142.5 (global route, after repair)
+     - -1,904.7
+     - +10.0 slow, +10.0 fast (global route)
+     - 0 on every layer
+     - 30,053 router violations after the first pass
+     - 27,301 after the tree (105,953 cells)
+   * - padding without overshoot on the same placement (Third pass: spread placement and a clock tree held in place)
+     - clock tree, stopped after padding
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reported (1,015 padding buffers)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".
