@@ -164,3 +164,70 @@ memory) settled in five rounds:
 
 The rest of that tree stage (legalization, the second padding, repairs) did
 not run, so its hold buffers and slack are not known.
+
+Detailed route of ``c6f5ef0``
+-----------------------------
+
+The router (14 threads) took 47 minutes for its first pass, with a peak of
+38.3 GB, and left 30,053 violations (32,805 in the second pass's run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violation
+     - M1
+     - M2
+     - M3
+     - M4
+     - M5 to M7
+     - vias
+   * - end-of-line keep-out
+     - 0
+     - 6,597
+     - 776
+     - 1,126
+     - 192
+     - 0
+   * - recheck
+     - 16
+     - 5,996
+     - 3,513
+     - 1,036
+     - 376
+     - 0
+   * - short
+     - 0
+     - 2,178
+     - 440
+     - 788
+     - 400
+     - 162
+   * - metal spacing
+     - 438
+     - 671
+     - 1,717
+     - 968
+     - 330
+     - 0
+   * - end of line
+     - 0
+     - 1,065
+     - 208
+     - 213
+     - 37
+     - 0
+   * - cut spacing
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 810
+
+The first pass's wire was 853,564 um with 1,175,882 vias. The lower density
+took a tenth off the violations of the first pass and none of its time; M2
+pin access (end-of-line keep-out and recheck) is most of what is left. The
+first run of this pass, started with the router's own option for the top
+layer, stopped at once (DRT-0510: the option is deprecated); the second was
+stopped in its second pass to run the router in two saved parts. The router's
+``-droute_end_iter 1`` ran passes 0 and 1, not pass 0 alone.
