@@ -226,8 +226,11 @@ The router (14 threads) took 47 minutes for its first pass, with a peak of
 
 The first pass's wire was 853,564 um with 1,175,882 vias. The lower density
 took a tenth off the violations of the first pass and none of its time; M2
-pin access (end-of-line keep-out and recheck) is most of what is left. The
-first run of this pass, started with the router's own option for the top
-layer, stopped at once (DRT-0510: the option is deprecated); the second was
-stopped in its second pass to run the router in two saved parts. The router's
-``-droute_end_iter 1`` ran passes 0 and 1, not pass 0 alone.
+pin access (end-of-line keep-out and recheck) is most of what is left.
+
+The router ran twice on this global route. The first run was stopped at a
+third of its second pass, so that the stage could be split in two parts that
+each write a database; the second, the stage's first part, repeated the
+first pass with the same count. Its ``-droute_end_iter 1`` runs passes 0 and
+1, not pass 0 alone. The trial's detailed route had first stopped at once on
+the router's own option for the top layer (DRT-0510: deprecated).
