@@ -232,7 +232,7 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.stamp
 # Detailed route, filler and the GDS
 # The first part of detailed route ends after the router's pass
 # DRT_FIRST_ITERATIONS (passes count from 0, so 1 runs two) and is saved; the
-# second continues from its wires up to pass DRT_END_ITERATION.
+# second starts from that database and ends after pass DRT_END_ITERATION.
 DRT_FIRST_ITERATIONS ?= 1
 DRT_END_ITERATION ?= 64
 FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
