@@ -232,5 +232,7 @@ The router ran twice on this global route. The first run was stopped at a
 third of its second pass, so that the stage could be split in two parts that
 each write a database; the second, the stage's first part, repeated the
 first pass with the same count. Its ``-droute_end_iter 1`` runs passes 0 and
-1, not pass 0 alone. The trial's detailed route had first stopped at once on
+1, not pass 0 alone. It was stopped at 30% of its second pass (22,107
+violations, 40 GB), before it wrote a database, to free the machine for a CI
+dry run; both runs' second pass reached 30% after about 19 minutes. The trial's detailed route had first stopped at once on
 the router's own option for the top layer (DRT-0510: deprecated).

@@ -82,9 +82,11 @@ Open:
   sign-off run, and the design is not signed off. `make signoff` and
   `make views` are written but have not completed. The route stage now runs
   in two parts (`7_1_route` and `7_route`), so that the first passes are
-  saved as a database and the second part starts from it. Whether the
-  router then keeps the saved wires, or routes again from the guides, has not
-  been seen yet: the first part had not ended when this README was written.
+  saved as a database and the second part starts from it. Neither part has
+  finished: the first was stopped a third of the way into its second pass
+  (22,107 violations then) to free the machine for a CI dry run, so whether
+  the router keeps saved wires, or routes again from the guides, is not
+  known.
 - Setup misses by 142.5 ps at global route (TNS -1,904.7 ps). The worst
   endpoints are the enables of the demapper's LLR head gate: `llr_ready`
   arrives with its 500 ps budget and passes a 148 ps hold buffer that the
