@@ -95,15 +95,23 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 report_port_arrivals $port_regs $reports/5_cts_port_arrivals_tree.txt
-# Padding buffers go in beside their gates, so the groups are balanced again
-# after they have been legalized, where they drive the wires they will keep.
+# Padding buffers go in beside their gates and are legalized at once. A
+# second padding after the legalization added 1,387 to 1,710 buffers and
+# moved the mean 50 to 90 ps later without narrowing the spread (run record
+# "Third pass"), so the groups keep the spread that legalization leaves.
 if {$::env(CLOCK_SPINE)} {
   foreach clock {clk cfg_clk} {
     balance_groups $clock $::env(CTS_PAD_BUFFERS)
   }
   detailed_placement
+  estimate_parasitics -placement
   foreach clock {clk cfg_clk} {
-    balance_groups $clock $::env(CTS_PAD_BUFFERS) 3
+    foreach corner {slow fast} {
+      lassign [group_means $clock $corner] mean group_mean counts
+      set values [dict values $group_mean]
+      puts [format "legalized padding $clock %s: mean %.1f ps, group means %.1f to %.1f ps" $corner \
+        [expr {$mean * 1e12}] [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+    }
   }
 }
 

@@ -236,3 +236,12 @@ first pass with the same count. Its ``-droute_end_iter 1`` runs passes 0 and
 violations, 40 GB), before it wrote a database, to free the machine for a CI
 dry run; both runs' second pass reached 30% after about 19 minutes. The trial's detailed route had first stopped at once on
 the router's own option for the top layer (DRT-0510: deprecated).
+
+The same tree stage with the new rule was run again to its end (4 threads,
+beside a CI dry run). Its first padding settled as before (1,015 pads,
+444.5 to 467.0 ps). After legalization the groups spread from 442.9 to 468.6
+ps, and the second padding then chased as the old rule had: three rounds
+added 1,387 pads and moved the mean from 454.9 to 505.5 ps (486.8 to
+524.3 ps) without narrowing the spread. ``flow/cts.tcl`` now legalizes the
+padding once and keeps the spread that this leaves; this last change has not
+run.
