@@ -97,7 +97,9 @@ Open:
 - The flow run padded the clock with 5,023 delay buffers, and its padding
   loop never settled (mean arrival 614 ps at SS). The loop now takes no pad
   longer than the shortfall; on the same placement it settled with 1,015
-  pads at a mean of 455 ps. Only the padding of that tree stage ran.
+  pads at a mean of 455 ps. A second padding after legalization still chased
+  (1,387 more pads, mean 506 ps), so the tree stage now pads once and keeps
+  the 26 ps spread that legalization leaves; that last change has not run.
 - Placed cells: 90,954 at placement and 105,953 after the tree, over the
   bar of 100,000.
 - One maximum-slew miss on the scan enable net at global route (647 ps
