@@ -30,10 +30,9 @@ so there is no routed database, GDS or full sign-off run yet, and the timing
 figures are global-route estimates. Every timing figure rests on the SRAM's
 typical-only model and is an estimate. This design is flat, so there is no
 flat timing across levels to script. A dry run of CI (`.ci/run` on a clean
-clone of `ca1d870`, empty HOME) passed in 37 minutes; the placement of
-`c6f5ef0` passes the same checks as CI runs them (floorplan, cells, the scan
-shift simulation and the early sign-off), run by hand on the flow run's
-database.
+clone of `d84cd94`, which places as `c6f5ef0` does, empty HOME) passed in
+33 minutes, with the same placement as the flow run (90,954 cells, SLVT
+11.6%).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
