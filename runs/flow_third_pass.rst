@@ -244,4 +244,7 @@ ps, and the second padding then chased as the old rule had: three rounds
 added 1,387 pads and moved the mean from 454.9 to 505.5 ps (486.8 to
 524.3 ps) without narrowing the spread. ``flow/cts.tcl`` now legalizes the
 padding once and keeps the spread that this leaves; this last change has not
-run.
+run. After the tree that run read setup -543.5 ps and hold -64.7 ps slow,
+-68.1 ps fast, against -582.8, -99.4 and -86.8 ps in the flow run; it was
+stopped in setup repair, so its repaired slack and hold buffers are not
+known.
