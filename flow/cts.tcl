@@ -150,24 +150,11 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(RE
 estimate_parasitics -placement
 report_slacks "after setup repair"
 
-# Hold repair
-# scan_en is freed for this step, as for design repair at placement, so that
-# shift paths between neighbouring chain flops get their hold buffers too.
-set cells_setup [instance_count]
-if {$::env(HOLD_SCAN_PATHS)} {
-  unset_case_analysis [get_ports scan_en]
-}
+# Hold repair, in each mode's state of scan_en (load.tcl)
 # The stage writes its database even where the repair runs out of buffers
 # (RSZ-0060), and fails at its end.
-# The kit's hold buffers (HB*) fall under the don't-use pattern *xp*, and are
-# freed for this step alone, where they take a third of the buffers' count.
-unset_dont_use [get_lib_cells */HB*]
-set hold_stopped [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
-  -setup_margin $::env(HOLD_SETUP_GUARD_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)} hold_error]
-set_dont_use [get_lib_cells */HB*]
-if {$::env(HOLD_SCAN_PATHS)} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+set cells_setup [instance_count]
+set hold_stopped [llength [set hold_error [repair_hold_by_mode]]]
 set cells_hold [instance_count]
 puts "cells $cells_before before repair, $cells_setup after setup repair, $cells_hold after hold repair"
 puts "hold buffers added [expr {$cells_hold - $cells_setup}]"

@@ -75,16 +75,7 @@ if {$::env(ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
     -sequence "sizeup,buffer,vt_swap"
   report_eco_slacks "after setup repair"
-  unset_dont_use [get_lib_cells */HB*]
-  foreach value {1 0} {
-    set_case_analysis $value [get_ports scan_en]
-    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_GUARD_PS) \
-                  -max_buffer_percent $::env(HOLD_BUFFER_PCT)} hold_error]} {
-      puts "hold repair with scan_en $value stopped: $hold_error"
-    }
-  }
-  set_dont_use [get_lib_cells */HB*]
-  set_case_analysis 0 [get_ports scan_en]
+  repair_hold_by_mode
   report_eco_slacks "after hold repair"
 }
 

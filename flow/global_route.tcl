@@ -124,21 +124,19 @@ proc reroute {} {
   estimate_parasitics -global_routing
 }
 if {$::env(GRT_REPAIR)} {
+  # Slew and capacitance with scan_en free, as at placement: held at 0, its
+  # net is a constant, and one of its branches was left at 647 ps of slew
+  # against 320 in the third pass.
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   reroute
   report_route_slacks "after design repair"
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
     -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
   reroute
   report_route_slacks "after setup repair"
-  unset_case_analysis [get_ports scan_en]
-  unset_dont_use [get_lib_cells */HB*]
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_GUARD_PS) \
-                -max_buffer_percent $::env(HOLD_BUFFER_PCT)} hold_error]} {
-    puts "hold repair stopped: $hold_error"
-  }
-  set_dont_use [get_lib_cells */HB*]
-  set_case_analysis 0 [get_ports scan_en]
+  repair_hold_by_mode
   reroute
   report_route_slacks "after hold repair"
   global_connect

@@ -56,6 +56,31 @@ proc legalize_around_clock {} {
   puts "legalized around [llength $locked] clock cells"
 }
 
+# Hold repair in each mode's state of scan_en
+# Shift hops (QN to SI of the next flop) are timed with scan_en at 1 and the
+# functional paths with 0, so each repair guards the setup of the paths that
+# its own mode times, the clock gates' enable checks among them. With scan_en
+# free, the repair also delayed paths into SE pins, which no mode times, and
+# one hold buffer on llr_ready cost the gate enable it feeds 150 ps of setup
+# in the third pass. The kit's hold buffers (HB*) fall under the don't-use
+# pattern *xp* and are freed for this step alone. Returns the messages of
+# repairs that stopped (RSZ-0060 when the buffer limit is reached).
+proc repair_hold_by_mode {} {
+  set stopped {}
+  unset_dont_use [get_lib_cells */HB*]
+  foreach value {1 0} {
+    set_case_analysis $value [get_ports scan_en]
+    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_GUARD_PS) \
+                  -max_buffer_percent $::env(HOLD_BUFFER_PCT)} hold_error]} {
+      puts "hold repair with scan_en $value stopped: $hold_error"
+      lappend stopped "scan_en $value: $hold_error"
+    }
+  }
+  set_dont_use [get_lib_cells */HB*]
+  set_case_analysis 0 [get_ports scan_en]
+  return $stopped
+}
+
 set dont_use_cells {}
 foreach pattern $::env(DONT_USE_CELLS) {
   lappend dont_use_cells {*}[get_lib_cells -quiet */$pattern]
