@@ -39,8 +39,12 @@ proc place_clock_buffer {name master x y} {
   return $inst
 }
 
+# A clock net is named after the buffer that drives it, with _net added: a
+# net that shares its instance's name makes the parasitics reader take the
+# net's nodes for the instance's pins (979 coupling capacitances were lost
+# from the SPEF of the third pass's routed database).
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
