@@ -234,8 +234,9 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.stamp
 # second starts from that database and ends after pass DRT_END_ITERATION.
 DRT_FIRST_ITERATIONS ?= 1
 DRT_END_ITERATION ?= 64
-FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-              DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Filler and decaps in every Vt, since the filler placer fills each gap with
+# cells of its neighbours' implant (DPL-0050 with the LVT list alone)
+FILL_CELLS ?= $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 CELL_GDS   := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export DRT_END_ITERATION FILL_CELLS
 
