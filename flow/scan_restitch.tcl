@@ -91,6 +91,9 @@ proc scan_restitch {window key} {
     }
   }
   set removed 0
+  # The chains in their new order, in the format of the placement's report,
+  # for the scan shift simulation of the later databases
+  set listing [open $::flow_dir/reports/5_cts_scan_chains.txt w]
   for {set index 0} {$index < $chains} {incr index} {
     lassign [scan_chain_trace $index] flops head tail hop_buffers
     set before [scan_chain_steps $flops $arrival]
@@ -142,12 +145,17 @@ proc scan_restitch {window key} {
         incr removed
       }
     }
+    puts $listing "chain $index [llength $order]"
+    foreach inst $order {
+      puts $listing "  [$inst getName] [join [$inst getLocation] { }]"
+    }
     lassign $before worst_before late_before leaves_before
     lassign [scan_chain_steps $order $arrival] worst_after late_after leaves_after
     puts [format "scan restitch: chain %2d, %4d flops; hops between leaf nets %4d before, %4d after; largest rise of arrival %.1f ps before, %.1f ps after; hops over 15 ps %d before, %d after" \
       $index [llength $order] $leaves_before $leaves_after [expr {$worst_before * 1e12}] [expr {$worst_after * 1e12}] \
       $late_before $late_after]
   }
+  close $listing
   puts "scan restitch: $removed buffers of old hops removed"
 }
 

@@ -22,5 +22,6 @@ scan: $(FLOW_DIR)/4_place.odb
 check-port-skew: $(FLOW_DIR)/8_final.odb
 	CHECK_DB=$(FLOW_DIR)/8_final.odb $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_port_skew.tcl
 
+# The chains as the tree stage reordered them
 scan-final: $(FLOW_DIR)/8_final.odb
-	tests/scan/run.sh --database $(FLOW_DIR)/8_final.odb
+	tests/scan/run.sh --database $(FLOW_DIR)/8_final.odb --report $(FLOW_DIR)/reports/5_cts_scan_chains.txt
