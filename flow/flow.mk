@@ -230,9 +230,14 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.stamp
 
 # Detailed route, filler and the GDS
 # The first part of detailed route ends after the router's pass
-# DRT_FIRST_ITERATIONS (passes count from 0, so 1 runs two) and is saved; the
-# second starts from that database and ends after pass DRT_END_ITERATION.
-DRT_FIRST_ITERATIONS ?= 1
+# DRT_FIRST_ITERATIONS (passes count from 0, so 2 runs three) and is saved;
+# the second starts from that database and ends after pass
+# DRT_END_ITERATION. On the third pass's global route the first part took
+# 3 h 11 min on 14 threads and left 2,345 violations (run record "Fourth
+# pass"). The second part keeps the saved wires but runs the router's first
+# three passes over them again (seen on a small design); what that costs
+# here has not been measured.
+DRT_FIRST_ITERATIONS ?= 2
 DRT_END_ITERATION ?= 64
 # Filler and decaps in every Vt, since the filler placer fills each gap with
 # cells of its neighbours' implant (DPL-0050 with the LVT list alone)
