@@ -29,10 +29,9 @@ set_dont_use $dont_use_cells
 set reports $flow_dir/reports
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/7_route.spef
+# Parasitics of the routed wires, extracted in a session of their own
+# (flow/extract.tcl, which keeps the router's patches out of harm's way), read
+# for each corner
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/7_route.spef
 }

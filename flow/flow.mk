@@ -272,10 +272,11 @@ export ECO_REPAIR
 .PHONY: eco
 eco: $(FLOW_DIR)/7_eco.odb
 
-$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/eco.tcl FORCE
+$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl FORCE
 	$(call stamp,$(ECO_REPAIR) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
+	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_extract.log flow/extract.tcl
 	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_eco.log flow/eco.tcl
 	@test -s $@
 
