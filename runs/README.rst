@@ -193,6 +193,22 @@ Runs past placement
      - not run
      - not run
      - not reported (1,015 padding buffers)
+   * - detailed route of the ``c6f5ef0`` global route, passes 0 to 2, final stage, GDS, views and sign-off (Fourth pass: the first routed database and its sign-off run)
+     - sign-off of a routed database that is not clean
+     - -114.8 (sign-off, extracted, functional mode)
+     - -2,259
+     - -26.4 slow, -11.3 fast (functional); -79.8 slow (shift)
+     - 0 on every layer
+     - 2,345 router violations after the third pass; LVS 84 shorts
+     - see the record (107,350 cells)
+   * - tree stage of ``082fc40`` on the ``c6f5ef0`` placement: pad once, hold repaired in each mode's state of ``scan_en`` (Fourth pass: the first routed database and its sign-off run)
+     - clock tree
+     - -21.0 (placement estimates)
+     - -119.1
+     - +10.3 slow, +5.4 fast
+     - not run
+     - not run
+     - not reported (100,761 cells)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

@@ -9,49 +9,57 @@ NCP, and sends 6-bit max-log LLRs to the LDPC decoder. It is built on ASAP7 at
 1.0 GHz with four `fakeram7_256x256` SRAMs, from hand-written SystemVerilog
 through the team's own OpenROAD stages.
 
-![Layout after global route](doc/layout.png)
+![Layout of the routed database](doc/layout.png)
 
-The picture, drawn by `flow/picture.py`, is the globally routed database of
-the flow run of `c6f5ef0` (cells only, clock cells in orange). The four
-SRAMs stand flush with the north edge, and the pins are on the edges that the
-plan gives (FFT input north, deinterleaver ports south, LLR and NCP east,
-register port west). At a placement density of 0.50 the cells reach every
-column and the channel south of the SRAMs; the orange clumps are clock
-padding buffers beside their gates.
+The picture, drawn by `flow/picture.py`, is the final database of the fourth
+pass (the global route of `c6f5ef0`, routed through three passes and
+filled): flops blue, logic green, clock cells orange, filler and taps grey.
+The four SRAMs stand flush with the north edge, and the pins are on the
+edges that the plan gives (FFT input north, deinterleaver ports south, LLR
+and NCP east, register port west).
 
 ## Targets and results
 
-Flow figures come from the flow run of commit `c6f5ef0` (run record "Third
-pass: spread placement and a clock tree held in place"), and bench,
-coverage and mutant figures from `make test` on the same RTL (unchanged since
-`3b0d54f`). The run reached global route with no overflow; its detailed
-route had 30,053 violations after the first pass (47 minutes on 14 threads),
-so there is no routed database, GDS or full sign-off run yet, and the timing
-figures are global-route estimates. Every timing figure rests on the SRAM's
+Layout and timing figures come from the fourth pass (run record "Fourth
+pass: the first routed database and its sign-off run"): the global-route
+database of the flow run of `c6f5ef0`, taken through the first part of
+detailed route (passes 0 to 2, 2,345 violations left), the ECO stage
+without repair, filler, GDS and views with the scripts of `216752b`, then
+the own checks and a whole sign-off run; drc, lvs and routing ran again on
+the database of `8bf259e`'s ECO stage, which keeps the router's patches. That database is not clean, so its
+timing, DRC and LVS figures describe a layout with open routing violations.
+Bench, coverage and mutant figures come from the same sign-off run (RTL
+unchanged since `3b0d54f`). Every timing figure rests on the SRAM's
 typical-only model and is an estimate. This design is flat, so there is no
 flat timing across levels to script. A dry run of CI (`.ci/run` on a clean
-clone of `d84cd94`, which places as `c6f5ef0` does, empty HOME) passed in
-33 minutes, with the same placement as the flow run (90,954 cells, SLVT
-11.6%).
+clone of `082fc40`, empty HOME) passed in 36 minutes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, OCV, 30 ps setup uncertainty | not met: WNS -142.5 ps, TNS -1,904.7 ps at global route (the enables of the demapper's LLR head gate, behind `llr_ready`); -60.3 ps before hold repair | flow run |
-| Register file read path (`window_read`) | closes in one cycle, no exception | met: +284.2 ps at global route | flow run |
-| Hold at SS and FF | met | +10.0 ps at both corners at global route, with 5,888 hold buffers from the tree stage and 196 from global route | flow run |
-| Port registers | within 50 ps of the mean clock arrival at SS and FF | worst -25.5 ps SS, -21.2 ps FF (`clk`); +3.9 ps (`cfg_clk`) | global route stage |
-| Register-port clock | 250 MHz, asynchronous, 120 ps | constrained; crossings pass with four listed schemes | `signoff --only crossings` on the placed database of `3b0d54f` |
-| Modes | functional, scan shift at 100 MHz | both SDCs pass the early sign-off | `make early` (sdc, constrained, exceptions, taps) |
-| Scan | full scan, 16 chains | 16 chains (15 of 1,121 or 1,122 `clk` flops, one of 98 `cfg_clk` flops); shift simulation passes every chain on the placement; reordered by clock path in windows of 32 after the tree | `check_floorplan.py`, `tests/scan/run.sh`, tree stage |
-| Clock gating | throughout | 91.3% of `clk` flops behind a gate | `check_cells.py` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, OCV, 30 ps setup uncertainty | not met: WNS -114.8 ps at SS (functional mode), 81 endpoints, TNS -2.26 ns; worst `llr_ready` to the demapper's LLR head gate, behind a hold buffer that the tree stage put on the port | `signoff` slack, fourth pass |
+| Register file read path (`window_read`) | closes in one cycle, no exception | met: +243.3 ps at SS on the extracted wires | ECO stage report, fourth pass |
+| Hold at SS and FF | met | not met: functional -26.4 ps SS (`scan_in[1]` to an SI pin), -11.3 ps FF (16 endpoints); shift -79.8 ps SS (`rst_n` to the reset synchronizer) | `signoff` slack, fourth pass |
+| Port registers | within 50 ps of the mean clock arrival at SS and FF | met: worst +44.9 ps SS, +25.0 ps FF (`clk`); -0.4 and +3.1 ps (`cfg_clk`) on the extracted wires | `check_port_skew.tcl`, `signoff` clocks |
+| Clock slew | sharp edges | not met: 65 clock pins over 60 ps at TT, worst 179.5 ps (`u_estimator.u_prefetch_marks.vector0_q[52]_reg/CLK`) | `signoff` clocks |
+| Register-port clock | 250 MHz, asynchronous, 120 ps | constrained; crossings pass with four listed schemes | `signoff` crossings, fourth pass |
+| Modes | functional, scan shift at 100 MHz | sdc, constrained and exceptions pass on the final database | `signoff`, fourth pass |
+| Scan | full scan, 16 chains | 16 chains (15 of 1,121 or 1,122 `clk` flops, one of 98 `cfg_clk` flops); on the final database every chain shifts its samples, but the check fails on order against the placement's stale chain report | `tests/scan/run.sh`, `check_floorplan.py` |
+| Clock gating | throughout | 91.3% of `clk` flops behind a gate | `check_cells.py` on the final database |
 | Throughput | at least 500 subcarriers per us | 501 | bench `test=workload` |
-| Outline | 3:1, long edges north and south, 52% starting utilization | 388.80 x 129.60 um die, 51.91% at floorplan; frozen (run record "RTL freeze") | `check_floorplan.py` |
-| Layers | M1 to M7 signals, M8 and M9 supply | set in the flow, checked | `check_floorplan.py` |
-| Vt mix | SLVT at most 25% of cells | 11.6% SLVT at placement | `check_cells.py` |
-| Static IR drop | under 3% per rail, 3 mW per SRAM | not measured (no routed database); feed points at the assumed bumps are configured | |
-| Routing | clean | not reached: 30,053 violations after the first detailed-route pass (32,805 in the second pass's run), most on M2 (end-of-line keep-out, recheck, shorts) | flow run |
-| Size | about 50,000 placed cells (bar 100,000) | 90,954 at placement, 105,953 after the tree (5,888 hold buffers, 5,023 clock delay buffers, 472 cloned gates) | flow run |
+| Outline | 3:1, long edges north and south, 52% starting utilization | 388.80 x 129.60 um die, 51.91% at floorplan; frozen (run record "RTL freeze") | `check_floorplan.py` on the final database |
+| Layers | M1 to M7 signals, M8 and M9 supply | signal wires on M1 to M7, supplies on M9 | `check_floorplan.py` on the final database |
+| Vt mix | SLVT at most 25% of cells | 13.2% SLVT | `check_cells.py` on the final database |
+| Static IR drop | under 3% per rail, 3 mW per SRAM | not met: VSS 10.03% (70.2 mV, near (123.7, 17.0) um); VDD within | `signoff` ir, fourth pass |
+| Routing | clean | not met: 2,345 router violations after pass 2 (M2 924, M3 668, M4 416); LVS finds 92 shorts | detailed route, `signoff` lvs |
+| DRC | clean with the kit's deck | not met: 11 rules broken in 102 of 507 windows of the GDS before the patches were kept (29,559 V1.M2.EN.2, 1,851 M3.S.6) | `signoff` drc |
+| Size | about 50,000 placed cells (bar 100,000) | 107,350 cells on the final database (without filler) | `check_cells.py` |
 | SRAM area | 11,172 um2 | 11,172 um2 (four macros) | floorplan |
+
+The tree stage of the current flow (`082fc40`, hold repaired in each mode's
+state of `scan_en`), run on the same placement, ends at setup -21.0 ps and
+hold +10.3 ps SS, +5.4 ps FF with 1,015 clock pads, 4,224 hold buffers and
+100,761 cells, against -172.0 ps, 5,023 pads, 5,888 hold buffers and
+105,953 cells in the flow run of `c6f5ef0`. It has not been routed.
 
 ## What is closed and what is open
 
@@ -64,53 +72,54 @@ crossing schemes listed for sign-off, the flow through placement with
 stitched scan chains and the scan shift simulation through all 16 chains,
 and the planned clock structure: a spine with one padded tap per logic
 column, clock gates cloned by location, every gate group padded to the same
-mean arrival and the SRAM clocks ahead of the mean, which holds every port
-register within 26 ps of the mean at global route. Since the third pass the
-tree is legalized before it is measured and stays in place while repair
-cells are legalized around it, which kept hold at +10 ps through global
-route (a trial without it ended the tree stage at -147.1 ps of hold, after
-its last legalization had moved clock padding buffers up to 21.5 um).
+mean arrival and the SRAM clocks ahead of the mean. On the first routed
+database every port register lies within 45 ps of the mean, and these
+checks of `signoff` pass: design, bench, coverage, mutants, size, gatesim,
+equiv, structure, crossings, placement, macros, grid, antenna, power,
+parasitics, corners, sdc, constrained and exceptions, as do the floorplan,
+cell and port-skew checks. The hand-off views (`make views`) are written.
 
 Open:
 
-- Detailed routing does not converge within a session. The first pass took
-  47 minutes on 14 threads and left 30,053 violations, most on M2
-  (end-of-line keep-out 6,597, recheck 5,996, shorts 2,178); the second
-  pass's run needed three passes and three hours to reach 3,908. So there is
-  no routed database, GDS, power, IR drop, DRC, LVS, hand-off views or full
-  sign-off run, and the design is not signed off. `make signoff` and
-  `make views` are written but have not completed. The route stage now runs
-  in two parts (`7_1_route` and `7_route`), so that the first passes are
-  saved as a database and the second part starts from it. Neither part has
-  finished: the first was stopped a third of the way into its second pass
-  (22,107 violations then) to free the machine for a CI dry run, so whether
-  the router keeps saved wires, or routes again from the guides, is not
-  known.
-- Setup misses by 142.5 ps at global route (TNS -1,904.7 ps). The worst
-  endpoints are the enables of the demapper's LLR head gate: `llr_ready`
-  arrives with its 500 ps budget and passes a 148 ps hold buffer that the
-  tree stage's hold repair put on it, to a gate whose clock pin arrives 187
-  ps before the budget's reference register. Then the equalizer's third
-  product stage (`rr3`, `ri3`, -60.3 to -44.8 ps). The ECO stage on the
-  routed database (`flow/eco.tcl`) is written but has not run.
-- The flow run padded the clock with 5,023 delay buffers, and its padding
-  loop never settled (mean arrival 614 ps at SS). The loop now takes no pad
-  longer than the shortfall; on the same placement it settled with 1,015
-  pads at a mean of 455 ps. A second padding after legalization still chased
-  (1,387 more pads, mean 506 ps), so the tree stage now pads once and keeps
-  the 26 ps spread that legalization leaves; that last change has not run.
-- Placed cells: 90,954 at placement and 105,953 after the tree, over the
-  bar of 100,000.
-- One maximum-slew miss on the scan enable net at global route (647 ps
-  against 320 ps on a cloned gate's SE pin): the repairs after the tree hold
-  `scan_en` at 0, which hides its net; the ECO stage repairs design with
-  `scan_en` free.
-- The `rtl` check on the placed database of `3b0d54f` had not finished
-  after an hour and is not counted (no verdict). `gatesim` on the same
-  synthesized and placed netlists passes (22 of 22).
-- The bench runs take 84 s together, against the 40 s that the test plan
-  aimed at; the overrun run alone needs about 520,000 cycles before the ring
-  can overflow.
+- The design is not signed off. The whole sign-off run of the fourth pass
+  was stopped in its `rtl` check, whose proof had not ended after about 1 h
+  40 min, so it printed no verdict and wrote no `runs/signoff.csv`; every
+  other check ran, and each failing item stands in `signoff/pending`.
+- Detailed routing has not converged. Its first part (passes 0 to 2, 14
+  threads, 3 h 11 min, 43 GB) left 2,345 violations, half of them in the
+  channel between the estimator's two SRAMs, beside `est_ram0`'s pins. The
+  second part (`7_route`) has not run on this design: on a small design the
+  router kept the saved wires but ran its first three passes again over
+  them, so the split may cost more than it saves. So the final database has
+  92 shorts (LVS), and DRC finds the markers of the open violations.
+- The ECO stage extracted the routed wires in its own session, which drops
+  the router's patches, and then wrote its database: 17 M2 shapes were
+  missing from the GDS and DRC found 29,559 V1 enclosure markers in 102
+  windows. The extraction now runs in a session of its own; on the same
+  routed database every shape reaches the GDS, and the first eight DRC
+  windows hold 5 such markers instead of 4,766. The DRC run on that GDS did
+  not finish within the session.
+- Setup misses by 114.8 ps (81 endpoints) and hold by up to 79.8 ps on the
+  routed database, which the ECO stage did not repair (it ran with
+  `ECO_REPAIR` = 0, since its detailed route would have run the router's
+  passes again). The worst setup path is `llr_ready` through a hold buffer
+  that the tree stage's hold repair, with `scan_en` free, put on it. The
+  tree stage now repairs hold in each mode's state of `scan_en`; on the
+  same placement that ends the stage at -21.0 ps instead of -172.0 ps.
+- The scan enable net breaks the 320 ps slew limit at 210 pins (672 ps at
+  SS) on the routed database: the repairs after the tree held `scan_en` at 0,
+  which hides its net. The global route stage now repairs slew with
+  `scan_en` free (not yet run).
+- 65 clock pins exceed the 60 ps clock slew at TT (179.5 ps).
+- Static drop on VSS is 10.03%, against 3%; VDD is within. Not yet examined.
+- The scan shift simulation of the final database fails on chain order: the
+  tree stage reorders the chains, and the placement's report was stale. The
+  tree stage now writes the reordered chains (not yet run).
+- Placed cells: 107,350 on the final database, over the bar of 100,000
+  (100,761 after the tree with the current flow).
+- The bench runs take about 80 s together, against the 40 s that the test
+  plan aimed at; the overrun run alone needs about 520,000 cycles before the
+  ring can overflow.
 
 `signoff/pending` lists every open item of the sign-off command with its
 figure.
