@@ -209,9 +209,12 @@ Sign-off run
 ------------
 
 ``signoff run signoff/demod_slice.toml -j 8 --record`` on the final database
-(the scripts of ``216752b``), with the tool's lines as printed. Checks marked
-FAIL whose only failing item was a pending row with nothing left under it
-passed every item of their own; those rows are removed.
+(the scripts of ``216752b``), 1 h 55 min, verdict SIGNOFF FAIL. Seventeen
+checks printed FAIL only because a pending row from before the routed
+database had nothing left under it; they passed every item of their own,
+and those rows are removed. The run wrote ``runs/signoff.csv`` (14
+figures: setup -0.1148 ns, hold -0.0798 ns, 60.63 mW, 850,866 um of wire,
+88,834 synthesized cells).
 
 .. list-table::
    :header-rows: 1
@@ -220,12 +223,13 @@ passed every item of their own; those rows are removed.
      - Result
    * - design, bench, coverage, mutants, size
      - pass (bench 15 of 15; mutants 2 of 2 items)
-   * - gatesim, equiv, structure, crossings
-     - pass on the synthesized and the final netlist (gatesim 22 of 22 runs)
+   * - gatesim, equiv, rtl, structure, crossings
+     - pass on the synthesized and the final netlist (gatesim 22 of 22 runs;
+       rtl 6,800 s, compared with ``scan_en`` at 0)
    * - placement, macros, grid, antenna
      - pass
-   * - power, parasitics, corners, sdc, constrained, exceptions
-     - pass
+   * - power, parasitics, corners, sdc, constrained, exceptions, goals
+     - pass (60.6 mW; die 50,388.5 um2 within its goal)
    * - slack
      - open: setup -114.8 ps at SS in the functional mode, 81 of 35,683
        endpoints, TNS -2.259 ns (``llr_ready`` to
@@ -270,4 +274,10 @@ again on the same routed database (the GDS grew from 144 to 158 MB), and
   shorts (84 before).
 - drc, in the first eight windows of the deck, counted by script from its
   marker files against the same windows of the whole run: V1.M2.EN.2 4,766
-  before, 5 after; all markers 15,058 before, 10,257 after.
+  before, 5 after; all markers 15,058 before, 10,257 after. The tool's
+  verdict on all 102 windows: 3 of 10 items pass; seven rules break, 120
+  markers in all (M4.S.2 64, V4.S.1-2-3 17, M4.AUX.3 16, M4.S.1 16,
+  V6.S.1-2-3 3, M6.S.2 2, V5.S.1-2-3 2), between x = 77 and 105 um and y =
+  45 and 58 um, where the router's violations cluster; V1.M2.EN.2, M2.S.6,
+  M3.S.6 and M2.S.2 no longer break. The routing check of this run had not
+  ended when the session's results were written.

@@ -51,7 +51,7 @@ clone of `082fc40`, empty HOME) passed in 36 minutes.
 | Vt mix | SLVT at most 25% of cells | 13.2% SLVT | `check_cells.py` on the final database |
 | Static IR drop | under 3% per rail, 3 mW per SRAM | not met: VSS 10.03% (70.2 mV, near (123.7, 17.0) um); VDD within | `signoff` ir, fourth pass |
 | Routing | clean | not met: 2,345 router violations after pass 2 (M2 924, M3 668, M4 416); LVS finds 92 shorts | detailed route, `signoff` lvs |
-| DRC | clean with the kit's deck | not met: 11 rules broken in 102 of 507 windows of the GDS before the patches were kept (29,559 V1.M2.EN.2, 1,851 M3.S.6) | `signoff` drc |
+| DRC | clean with the kit's deck | not met: seven rules broken in 102 of 507 windows, 120 markers, all in the routing hot spot (M4.S.2 64, V4 17, M4.AUX.3 16, M4.S.1 16) | `signoff` drc on the GDS of `8bf259e`'s ECO stage |
 | Size | about 50,000 placed cells (bar 100,000) | 107,350 cells on the final database (without filler) | `check_cells.py` |
 | SRAM area | 11,172 um2 | 11,172 um2 (four macros) | floorplan |
 
@@ -75,16 +75,17 @@ column, clock gates cloned by location, every gate group padded to the same
 mean arrival and the SRAM clocks ahead of the mean. On the first routed
 database every port register lies within 45 ps of the mean, and these
 checks of `signoff` pass: design, bench, coverage, mutants, size, gatesim,
-equiv, structure, crossings, placement, macros, grid, antenna, power,
-parasitics, corners, sdc, constrained and exceptions, as do the floorplan,
+equiv, rtl, structure, crossings, placement, macros, grid, antenna, power,
+parasitics, corners, sdc, constrained, exceptions and goals, as do the floorplan,
 cell and port-skew checks. The hand-off views (`make views`) are written.
 
 Open:
 
 - The design is not signed off. The whole sign-off run of the fourth pass
-  was stopped in its `rtl` check, whose proof had not ended after about 1 h
-  40 min, so it printed no verdict and wrote no `runs/signoff.csv`; every
-  other check ran, and each failing item stands in `signoff/pending`.
+  ran every check and printed SIGNOFF FAIL: 17 checks that passed every item
+  of their own still had pending rows from before the routed database, which
+  are now removed; each item that fails stands in `signoff/pending`. The run
+  wrote `runs/signoff.csv` (`--record`).
 - Detailed routing has not converged. Its first part (passes 0 to 2, 14
   threads, 3 h 11 min, 43 GB) left 2,345 violations, half of them in the
   channel between the estimator's two SRAMs, beside `est_ram0`'s pins. The
@@ -97,8 +98,8 @@ Open:
   missing from the GDS and DRC found 29,559 V1 enclosure markers in 102
   windows. The extraction now runs in a session of its own; on the same
   routed database every shape reaches the GDS, and the first eight DRC
-  windows hold 5 such markers instead of 4,766. The DRC run on that GDS did
-  not finish within the session.
+  windows hold 5 such markers instead of 4,766. On that GDS the deck breaks
+  seven rules, 120 markers in all, in the routing hot spot.
 - Setup misses by 114.8 ps (81 endpoints) and hold by up to 79.8 ps on the
   routed database, which the ECO stage did not repair (it ran with
   `ECO_REPAIR` = 0, since its detailed route would have run the router's
