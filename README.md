@@ -110,9 +110,14 @@ Open:
 - The scan enable net breaks the 320 ps slew limit at 210 pins (672 ps at
   SS) on the routed database: the repairs after the tree held `scan_en` at 0,
   which hides its net. The global route stage now repairs slew with
-  `scan_en` free (not yet run).
+  `scan_en` free, and on the same placement it leaves no slew miss (not yet
+  routed).
 - 65 clock pins exceed the 60 ps clock slew at TT (179.5 ps).
-- Static drop on VSS is 10.03%, against 3%; VDD is within. Not yet examined.
+- Static drop on VSS is 10.03%, against 3%; VDD 2.88%. Every VSS pin sees
+  at least 49.5 mV, so most of the drop is common to the whole net; both
+  grids have the same straps and via counts, and the VSS feed points lie
+  between VSS M8 straps while the VDD ones lie on theirs. The cause is not
+  established.
 - The scan shift simulation of the final database fails on chain order: the
   tree stage reorders the chains, and the placement's report was stale. The
   tree stage now writes the reordered chains (not yet run).
