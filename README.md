@@ -32,7 +32,8 @@ Bench, coverage and mutant figures come from the same sign-off run (RTL
 unchanged since `3b0d54f`). Every timing figure rests on the SRAM's
 typical-only model and is an estimate. This design is flat, so there is no
 flat timing across levels to script. A dry run of CI (`.ci/run` on a clean
-clone of `082fc40`, empty HOME) passed in 36 minutes.
+clone of `f62bd5a`, empty HOME) passed in 37 minutes, with the same
+placement as the flow run (90,954 cells).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
