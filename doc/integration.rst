@@ -56,12 +56,13 @@ under whatever remains of the chip's budget.
 The block's drop is to be computed with the supply fed at an assumed flip-chip
 bump pattern over it, not over every M9 strap, because a grid fed everywhere
 shows almost no drop. We assume ``VDD`` and ``VSS`` bumps alternating on a
-50 um grid, which gives each rail one feed point on its nearest M9 strap
-every 100 um along the block and in two rows, at a quarter and three quarters
-of the height. ``flow/bump_sources.py`` writes these feed points (eight per
-rail) into the ``[power]`` table of the sign-off configuration from the power
-grid. Each SRAM counts 3 mW on top of its Liberty power. The drop has not
-been computed yet, since it needs the routed database.
+50 um grid, which gives each rail one feed point every 100 um along the block
+and in two rows, at a quarter and three quarters of the height. Each point
+lies where the rail's M9 strap nearest the bump crosses the rail's M8 strap
+nearest the bump, on the via stack that a pad over the crossing lands on.
+``flow/bump_sources.py`` writes these feed points (eight per rail) into the
+``[power]`` table of the sign-off configuration from the power grid. Each
+SRAM counts 3 mW on top of its Liberty power.
 
 Timing views
 ============

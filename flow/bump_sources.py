@@ -1,9 +1,14 @@
 # Feed points of the assumed bump pattern on the M9 straps, as the [power] table of the sign-off configuration
 #
 # VDD and VSS bumps alternate on a 50 um grid in two rows, at a quarter and at
-# three quarters of the die height. Each bump feeds its rail at one point, on
-# the rail's M9 strap nearest the bump. Run with openroad -python on a
-# database that has the grid.
+# three quarters of the die height. Each bump feeds its rail at one point:
+# where the rail's M9 strap nearest the bump crosses the rail's M8 strap
+# nearest the bump, on the via stack that a pad over the crossing lands on.
+# A point on the M9 strap between two M8 straps fed the solver's model of the
+# strap on one side only: in the fourth pass's sign-off run each VSS point lay
+# 2.75 um off its M8 strap, the whole current of each point (11.9 mA) ran
+# 18 um along the M9 strap to the next crossing, and every VSS pin saw at
+# least 49.5 mV. Run with openroad -python on a database that has the grid.
 import os
 import sys
 
@@ -21,20 +26,29 @@ die = block.getDieArea()
 width = die.dx() / dbu
 height = die.dy() / dbu
 
-# M9 straps of each rail, as x centres in um
+# M9 straps of each rail, as x centres in um, and M8 straps, as y centres
 straps = {}
+rails = {}
 for net in block.getNets():
     if net.getSigType() not in ("POWER", "GROUND"):
         continue
     centres = []
+    rows_m8 = []
     for swire in net.getSWires():
         for box in swire.getWires():
-            if box.isVia() or box.getTechLayer().getName() != "M9":
+            if box.isVia():
                 continue
-            centres.append((box.xMin() + box.xMax()) / 2 / dbu)
+            layer = box.getTechLayer().getName()
+            if layer == "M9":
+                centres.append((box.xMin() + box.xMax()) / 2 / dbu)
+            elif layer == "M8":
+                rows_m8.append((box.yMin() + box.yMax()) / 2 / dbu)
     if not centres:
         sys.exit(f"bump_sources: {net.getName()} has no M9 strap")
+    if not rows_m8:
+        sys.exit(f"bump_sources: {net.getName()} has no M8 strap")
     straps[net.getName()] = sorted(set(centres))
+    rails[net.getName()] = sorted(set(rows_m8))
 
 # Bumps
 rows = [height / 4, 3 * height / 4]
@@ -45,7 +59,8 @@ for row, y in enumerate(rows):
     while x < width:
         net = "VDD" if (column + row) % 2 == 0 else "VSS"
         strap = min(straps[net], key=lambda centre: abs(centre - x))
-        points[net].append((strap, y))
+        rail = min(rails[net], key=lambda centre: abs(centre - y))
+        points[net].append((strap, rail))
         x += pitch_um
         column += 1
 
