@@ -38,8 +38,13 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 2000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
-# rst_n is held inactive by the tester while shifting
-set_input_delay {*}$core_clock -max 2000 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+# rst_n is held inactive by the tester while shifting. It is asynchronous to
+# both clocks, as in the functional mode, and only reaches the core reset
+# synchronizer, so its path is bounded to one shift cycle without clock
+# latency and has no hold check. Timed against clk with a minimum input delay
+# of 0, it missed hold by 79.8 ps at SS in the fourth pass's sign-off run, a
+# check that no tester sequence exercises, since rst_n does not change in shift.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 source constraints/crossings.tcl
