@@ -229,16 +229,15 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.stamp
 	@test -s $@
 
 # Detailed route, filler and the GDS
-# The first part of detailed route ends after the router's pass
-# DRT_FIRST_ITERATIONS (passes count from 0, so 2 runs three) and is saved;
-# the second starts from that database and ends after pass
-# DRT_END_ITERATION. On the third pass's global route the first part took
-# 3 h 11 min on 14 threads and left 2,345 violations (run record "Fourth
-# pass"). The second part keeps the saved wires but runs the router's first
-# three passes over them again (seen on a small design); what that costs
-# here has not been measured.
-DRT_FIRST_ITERATIONS ?= 2
-DRT_END_ITERATION ?= 64
+# Detailed route runs in one session from the global route to the router's
+# pass DRT_END_ITERATION (passes count from 0). Started again on a routed
+# database, the router keeps the wires but runs its first three passes over
+# the whole block again (seen on a small design), and those took 3 h 11 min
+# on 14 threads here (run record "Fourth pass"), so the route is not split
+# into parts. The later passes work only where violations are left; the last
+# one is bounded so that a route that does not converge still ends with a
+# database and its violation report.
+DRT_END_ITERATION ?= 8
 # Filler and decaps in every Vt, since the filler placer fills each gap with
 # cells of its neighbours' implant (DPL-0050 with the LVT list alone)
 FILL_CELLS ?= $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
@@ -250,30 +249,29 @@ route: $(FLOW_DIR)/7_route.odb
 final: $(FLOW_DIR)/8_final.odb
 gds: $(FLOW_DIR)/8_final.gds
 
-$(FLOW_DIR)/7_1_route.stamp: $(FLOW_DIR)/6_grt.odb flow/load.tcl flow/route.tcl FORCE
-	$(call stamp,$(DRT_FIRST_ITERATIONS))
-
-$(FLOW_DIR)/7_1_route.odb: $(FLOW_DIR)/7_1_route.stamp
-	ROUTE_IN=6_grt ROUTE_OUT=7_1_route DRT_ITERATIONS=$(DRT_FIRST_ITERATIONS) \
-	  $(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_1_route.log flow/route.tcl
-	@test -s $@
-
-$(FLOW_DIR)/7_route.stamp: $(FLOW_DIR)/7_1_route.odb flow/load.tcl flow/route.tcl FORCE
+$(FLOW_DIR)/7_route.stamp: $(FLOW_DIR)/6_grt.odb flow/load.tcl flow/route.tcl FORCE
 	$(call stamp,$(DRT_END_ITERATION))
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.stamp
-	ROUTE_IN=7_1_route ROUTE_OUT=7_route DRT_ITERATIONS=$(DRT_END_ITERATION) \
+	ROUTE_IN=6_grt ROUTE_OUT=7_route DRT_ITERATIONS=$(DRT_END_ITERATION) \
 	  $(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_route.log flow/route.tcl
 	@test -s $@
 
 # Timing repair on the routed database with extracted parasitics (ECO)
 ECO_REPAIR ?= 1
-export ECO_REPAIR
+# Leaf clock buffers more than CLOCK_LEAF_UM from the median place of their
+# registers move there; registers more than CLOCK_SPLIT_UM from it get a
+# buffer of their own (flow/clock_leaves.tcl). On the global route of the
+# fifth pass this took the clock pins over 70 ps of slew at SS from 42 to 3
+# (global-route parasitics, 51 leaves split).
+CLOCK_LEAF_UM  ?= 25
+CLOCK_SPLIT_UM ?= 40
+export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM
 .PHONY: eco
 eco: $(FLOW_DIR)/7_eco.odb
 
-$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl FORCE
-	$(call stamp,$(ECO_REPAIR) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
+$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl FORCE
+	$(call stamp,$(ECO_REPAIR) $(CLOCK_LEAF_UM) $(CLOCK_SPLIT_UM) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
 	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_extract.log flow/extract.tcl

@@ -1,9 +1,8 @@
 # Detailed route on the layers of load.tcl (signals M2 to M7, with pin access on M1)
 #
 # ROUTE_IN and ROUTE_OUT name the stage's databases, and DRT_ITERATIONS the
-# router's last pass (-droute_end_iter; passes count from 0). The route stage runs in two parts, so that the first
-# passes, which take most of the time, are saved as a database of their own,
-# and the second part starts from that database.
+# router's last pass (-droute_end_iter; passes count from 0). The stage runs
+# in one session from the global route (flow.mk says why).
 source flow/load.tcl
 load_stage $flow_dir/$::env(ROUTE_IN).odb 0
 set reports $flow_dir/reports
