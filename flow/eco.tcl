@@ -4,8 +4,9 @@
 # hold are repaired, and only the new and resized cells are legalized (the
 # rest are locked meanwhile). The wires of every net that such a cell touches
 # are destroyed, and the global and detailed routers route those nets again.
-# With ECO_REPAIR=0, or where no cell changes, the routed database passes on
-# unchanged.
+# Leaf clock buffers far from their registers are moved first
+# (CLOCK_LEAF_UM, 0 to leave them). With ECO_REPAIR=0 and no such buffer, the
+# routed database passes on unchanged.
 
 # Corners
 set slow_libs $::env(SS_LIB_FILES)
@@ -60,6 +61,16 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Leaf clock buffers that stand far from their registers move to them, and
+# registers on the far side of an SRAM get a buffer of their own
+# (flow/clock_leaves.tcl). The repairs below still see the routed parasitics
+# of those nets, from before the move.
+set leaf_cells {}
+if {$::env(CLOCK_LEAF_UM) > 0} {
+  source flow/clock_leaves.tcl
+  set leaf_cells [relocate_clock_leaves $::env(CLOCK_LEAF_UM) $::env(CLOCK_SPLIT_UM)]
+}
+
 # Slew and capacitance are repaired with scan_en free, so that its own net
 # is judged too. Hold is repaired in each mode's state of scan_en (shift
 # hops with 1, functional paths with 0), which leaves the paths into SE
@@ -86,6 +97,12 @@ foreach inst [$block getInsts] {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
     dict set changed_names $name 1
+  }
+}
+foreach inst $leaf_cells {
+  if {![dict exists $changed_names [$inst getName]]} {
+    lappend changed $inst
+    dict set changed_names [$inst getName] 1
   }
 }
 set removed 0
