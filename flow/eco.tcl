@@ -56,6 +56,10 @@ report_eco_slacks "routed"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
+# The global router records every edit from here on, so that it can route
+# the changed nets again.
+global_route -start_incremental
+
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
@@ -122,7 +126,6 @@ if {[llength $changed] || $removed} {
       lappend locked $inst
     }
   }
-  global_route -start_incremental
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -153,7 +156,9 @@ if {[llength $changed] || $removed} {
     }
   }
   puts "eco: [dict size $nets] nets routed again"
-  global_route -end_incremental
+}
+global_route -end_incremental
+if {[llength $changed] || $removed} {
   detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
   global_connect
 }

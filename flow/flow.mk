@@ -230,13 +230,12 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.stamp
 
 # Detailed route, filler and the GDS
 # Detailed route runs in one session from the global route to the router's
-# pass DRT_END_ITERATION (passes count from 0). Started again on a routed
-# database, the router keeps the wires but runs its first three passes over
-# the whole block again (seen on a small design), and those took 3 h 11 min
-# on 14 threads here (run record "Fourth pass"), so the route is not split
-# into parts. The later passes work only where violations are left; the last
-# one is bounded so that a route that does not converge still ends with a
-# database and its violation report.
+# pass DRT_END_ITERATION (passes count from 0), and ends early when no
+# violation is left. Passes 3 and later work only where violations are left.
+# The last pass is bounded so that a route that does not converge still ends
+# with a database and its violation report. A router started on a routed
+# database (the ECO stage) routes only the nets without wires in its first
+# three passes and then repairs violations as usual.
 DRT_END_ITERATION ?= 8
 # Filler and decaps in every Vt, since the filler placer fills each gap with
 # cells of its neighbours' implant (DPL-0050 with the LVT list alone)
