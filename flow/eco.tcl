@@ -94,15 +94,29 @@ if {$::env(ECO_REPAIR)} {
 }
 
 # Cells that the repair added or resized
+# A cell swapped to another Vt of the same size keeps its outline and pins,
+# so its wires stay.
+proc same_but_vt {before after} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $before {} before_base
+  regsub {_ASAP7_75t_(L|R|SL)$} $after {} after_base
+  return [expr {$before ne $after && $before_base eq $after_base}]
+}
 set changed {}
 set changed_names {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $cells_before $name] && [same_but_vt [dict get $cells_before $name] $master]} {
+    incr vt_swaps
+    continue
+  }
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $master} {
     lappend changed $inst
     dict set changed_names $name 1
   }
 }
+puts "eco: $vt_swaps cells swapped to another Vt in place"
 foreach inst $leaf_cells {
   if {![dict exists $changed_names [$inst getName]]} {
     lappend changed $inst
@@ -159,7 +173,7 @@ if {[llength $changed] || $removed} {
 }
 global_route -end_incremental
 if {[llength $changed] || $removed} {
-  detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_ITERATION) -verbose 1
   global_connect
 }
 

@@ -265,12 +265,15 @@ ECO_REPAIR ?= 1
 # (global-route parasitics, 51 leaves split).
 CLOCK_LEAF_UM  ?= 25
 CLOCK_SPLIT_UM ?= 40
-export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM
+# The ECO's router routes the changed nets in its first three passes and
+# then repairs what violations are left, up to this pass.
+ECO_DRT_ITERATION ?= 4
+export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_DRT_ITERATION
 .PHONY: eco
 eco: $(FLOW_DIR)/7_eco.odb
 
 $(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl FORCE
-	$(call stamp,$(ECO_REPAIR) $(CLOCK_LEAF_UM) $(CLOCK_SPLIT_UM) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
+	$(call stamp,$(ECO_REPAIR) $(CLOCK_LEAF_UM) $(CLOCK_SPLIT_UM) $(ECO_DRT_ITERATION) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
 	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_extract.log flow/extract.tcl
