@@ -5,7 +5,8 @@
 # rest are locked meanwhile). The wires of every net that such a cell touches
 # are destroyed, and the global and detailed routers route those nets again.
 # Leaf clock buffers far from their registers are moved first
-# (CLOCK_LEAF_UM, 0 to leave them). With ECO_REPAIR=0 and no such buffer, the
+# (CLOCK_LEAF_UM, 0 to leave them). ECO_REPAIR=vt repairs setup by Vt swaps
+# alone, which need no routing. With ECO_REPAIR=0 and no such buffer, the
 # routed database passes on unchanged.
 
 # Corners
@@ -79,7 +80,12 @@ if {$::env(CLOCK_LEAF_UM) > 0} {
 # is judged too. Hold is repaired in each mode's state of scan_en (shift
 # hops with 1, functional paths with 0), which leaves the paths into SE
 # pins, which no mode times, alone.
-if {$::env(ECO_REPAIR)} {
+if {$::env(ECO_REPAIR) eq "vt"} {
+  # Setup only, by Vt swaps in place, which leave every wire as it is
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+    -sequence "vt_swap"
+  report_eco_slacks "after setup repair"
+} elseif {$::env(ECO_REPAIR)} {
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]

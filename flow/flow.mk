@@ -257,13 +257,19 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.stamp
 	@test -s $@
 
 # Timing repair on the routed database with extracted parasitics (ECO)
-ECO_REPAIR ?= 1
+# 1: slew, setup and hold, with new buffers routed again; vt: setup by Vt
+# swaps in place, with no routing. On the fifth pass's routed database the
+# full repair changed 377 cells and 651 nets, and the router's first pass
+# over them had not ended after 23 minutes (2,538 violations at half way),
+# so the fifth pass ran with vt.
+ECO_REPAIR ?= vt
 # Leaf clock buffers more than CLOCK_LEAF_UM from the median place of their
 # registers move there; registers more than CLOCK_SPLIT_UM from it get a
 # buffer of their own (flow/clock_leaves.tcl). On the global route of the
-# fifth pass this took the clock pins over 70 ps of slew at SS from 42 to 3
-# (global-route parasitics, 51 leaves split).
-CLOCK_LEAF_UM  ?= 25
+# fifth pass 25 and 40 took the clock pins over 70 ps of slew at SS from 42
+# to 3 (global-route parasitics, 51 leaves split). The moves need routing,
+# which the fifth pass could not afford in the ECO stage, so they are off (0).
+CLOCK_LEAF_UM  ?= 0
 CLOCK_SPLIT_UM ?= 40
 # The ECO's router routes the changed nets in its first three passes and
 # then repairs what violations are left, up to this pass.
