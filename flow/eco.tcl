@@ -58,8 +58,13 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
 # The global router records every edit from here on, so that it can route
-# the changed nets again.
-global_route -start_incremental
+# the changed nets again. It also takes the wires off every net of a cell
+# that is only swapped to another Vt, so Vt swaps alone (ECO_REPAIR=vt, no
+# leaf moves) run without it: in the fifth pass that left 217 nets open.
+set incremental [expr {$::env(ECO_REPAIR) ne "vt" || $::env(CLOCK_LEAF_UM) > 0}]
+if {$incremental} {
+  global_route -start_incremental
+}
 
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -177,10 +182,23 @@ if {[llength $changed] || $removed} {
   }
   puts "eco: [dict size $nets] nets routed again"
 }
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+}
 if {[llength $changed] || $removed} {
   detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_ITERATION) -verbose 1
   global_connect
+}
+
+# Every signal net with two pins or more must still have its wires.
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr open_nets
+  }
+}
+if {$open_nets} {
+  error "eco: $open_nets signal nets have no wires"
 }
 
 report_check_types -max_slew -max_capacitance -max_fanout
