@@ -58,13 +58,11 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
 # The global router records every edit from here on, so that it can route
-# the changed nets again. It also takes the wires off every net of a cell
-# that is only swapped to another Vt, so Vt swaps alone (ECO_REPAIR=vt, no
-# leaf moves) run without it: in the fifth pass that left 217 nets open.
-set incremental [expr {$::env(ECO_REPAIR) ne "vt" || $::env(CLOCK_LEAF_UM) > 0}]
-if {$incremental} {
-  global_route -start_incremental
-}
+# the changed nets again. Its end also takes the wires off every net of a
+# cell that is only swapped to another Vt (217 nets open in the fifth pass),
+# so it is ended only where cells move or are added. The setup repair
+# crashed (signal 11) without it.
+global_route -start_incremental
 
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -182,10 +180,8 @@ if {[llength $changed] || $removed} {
   }
   puts "eco: [dict size $nets] nets routed again"
 }
-if {$incremental} {
-  global_route -end_incremental
-}
 if {[llength $changed] || $removed} {
+  global_route -end_incremental
   detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_ITERATION) -verbose 1
   global_connect
 }
