@@ -258,11 +258,14 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.stamp
 
 # Timing repair on the routed database with extracted parasitics (ECO)
 # 1: slew, setup and hold, with new buffers routed again; vt: setup by Vt
-# swaps in place, with no routing. On the fifth pass's routed database the
-# full repair changed 377 cells and 651 nets, and the router's first pass
-# over them had not ended after 23 minutes (2,538 violations at half way),
-# so the fifth pass ran with vt.
-ECO_REPAIR ?= vt
+# swaps in place; 0: none. On the fifth pass's routed database the full
+# repair changed 377 cells and 651 nets, and the router's first pass over
+# them had not ended after 23 minutes (2,538 violations at half way). The Vt
+# swaps (56 cells, setup -33.7 to -22.5 ps) lose the wires of the swapped
+# cells' nets to the incremental global router, which the repair needs (it
+# crashed without it), and the stage stops on the open nets. So the fifth
+# pass ran with 0.
+ECO_REPAIR ?= 0
 # Leaf clock buffers more than CLOCK_LEAF_UM from the median place of their
 # registers move there; registers more than CLOCK_SPLIT_UM from it get a
 # buffer of their own (flow/clock_leaves.tcl). On the global route of the
