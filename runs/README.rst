@@ -209,6 +209,22 @@ Runs past placement
      - not run
      - not run
      - not reported (100,761 cells)
+   * - global route of the ``082fc40`` tree on the ``c6f5ef0`` placement, routed in one session (Fifth pass: the first clean route and the causes of three misses)
+     - global route
+     - -66.7 (global-route parasitics, after repair)
+     - -1,194
+     - +13.7 slow, +1.1 fast
+     - 0 on every layer
+     - not run
+     - not reported
+   * - the same, detailed route to pass 6, ECO stage without repair, filler, GDS, views and sign-off checks (Fifth pass: the first clean route and the causes of three misses)
+     - sign-off checks of a clean routed database
+     - -33.7 (sign-off, extracted, functional mode)
+     - -672
+     - -35.7 slow, -18.6 fast (functional and shift)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - see the record (101,484 cells)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

@@ -11,56 +11,51 @@ through the team's own OpenROAD stages.
 
 ![Layout of the routed database](doc/layout.png)
 
-The picture, drawn by `flow/picture.py`, is the final database of the fourth
-pass (the global route of `c6f5ef0`, routed through three passes and
-filled): flops blue, logic green, clock cells orange, filler and taps grey.
-The four SRAMs stand flush with the north edge, and the pins are on the
-edges that the plan gives (FFT input north, deinterleaver ports south, LLR
-and NCP east, register port west).
+The picture, drawn by `flow/picture.py`, is the final database of the fifth
+pass (routed with no violation left, and filled): flops blue, logic green,
+clock cells orange, filler and taps grey. The four SRAMs stand flush with the
+north edge, and the pins are on the edges that the plan gives (FFT input
+north, deinterleaver ports south, LLR and NCP east, register port west).
 
 ## Targets and results
 
-Layout and timing figures come from the fourth pass (run record "Fourth
-pass: the first routed database and its sign-off run"): the global-route
-database of the flow run of `c6f5ef0`, taken through the first part of
-detailed route (passes 0 to 2, 2,345 violations left), the ECO stage
-without repair, filler, GDS and views with the scripts of `216752b`, then
-the own checks and a whole sign-off run; drc, lvs and routing ran again on
-the database of `8bf259e`'s ECO stage, which keeps the router's patches. That database is not clean, so its
-timing, DRC and LVS figures describe a layout with open routing violations.
-Bench, coverage and mutant figures come from the same sign-off run (RTL
-unchanged since `3b0d54f`). Every timing figure rests on the SRAM's
-typical-only model and is an estimate. This design is flat, so there is no
-flat timing across levels to script. A dry run of CI (`.ci/run` on a clean
-clone of `f62bd5a`, empty HOME) passed in 37 minutes, with the same
-placement as the flow run (90,954 cells).
+Layout and timing figures come from the fifth pass (run record "Fifth pass:
+the current tree routed, leaf clock buffers moved, feed points on the
+straps"): the third pass's placement (`c6f5ef0`), the tree and global route
+stages of `082fc40`, detailed route in one session to no violation with the
+route stage of `1ec53b4`, then the ECO stage without repair, filler and GDS
+with the scripts of `4717d73`. On that database these checks of `signoff`
+ran, in two runs with `--only`: drc, lvs, antenna, routing, slack, clocks,
+electrical, ir, power, parasitics and corners. The others (design, bench,
+coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
+macros, grid, sdc, constrained, exceptions, size, goals) come from the
+fourth pass's whole run (RTL unchanged since `3b0d54f`, same placement).
+Every timing figure rests on the SRAM's typical-only model and is an
+estimate. This design is flat, so there is no flat timing across levels to
+script.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, OCV, 30 ps setup uncertainty | not met: WNS -114.8 ps at SS (functional mode), 81 endpoints, TNS -2.26 ns; worst `llr_ready` to the demapper's LLR head gate, behind a hold buffer that the tree stage put on the port | `signoff` slack, fourth pass |
-| Register file read path (`window_read`) | closes in one cycle, no exception | met: +243.3 ps at SS on the extracted wires | ECO stage report, fourth pass |
-| Hold at SS and FF | met | not met: functional -26.4 ps SS (`scan_in[1]` to an SI pin), -11.3 ps FF (16 endpoints); shift -79.8 ps SS (`rst_n` to the reset synchronizer) | `signoff` slack, fourth pass |
-| Port registers | within 50 ps of the mean clock arrival at SS and FF | met: worst +44.9 ps SS, +25.0 ps FF (`clk`); -0.4 and +3.1 ps (`cfg_clk`) on the extracted wires | `check_port_skew.tcl`, `signoff` clocks |
-| Clock slew | sharp edges | not met: 65 clock pins over 60 ps at TT, worst 179.5 ps (`u_estimator.u_prefetch_marks.vector0_q[52]_reg/CLK`) | `signoff` clocks |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, OCV, 30 ps setup uncertainty | not met: WNS -33.7 ps at SS (functional mode), 44 endpoints, TNS -0.67 ns; worst `u_equalizer.y_re2[1]` to `ri3[2][18]` | `signoff` slack, fifth pass |
+| Register file read path (`window_read`) | closes in one cycle, no exception | met: +300.3 ps at SS on the extracted wires (worst `read_select_q[62]` to a lane input register) | `signoff` slack report, fifth pass |
+| Hold at SS and FF | met | not met: -35.7 ps SS (4 endpoints), -18.6 ps FF (28 endpoints), from `scan_in[7]` to an SI pin; the same in shift | `signoff` slack, fifth pass |
+| Port registers | within 50 ps of the mean clock arrival at SS and FF | met: worst +33.3 ps SS, +18.3 ps FF (`clk`); -0.4 and +3.1 ps (`cfg_clk`) on the extracted wires | `check_port_skew.tcl`, fifth pass |
+| Clock slew | sharp edges | not met: 51 clock pins over 60 ps at TT, worst 163.2 ps (`u_estimator.u_prefetch_marks.vector0_q[52]_reg/CLK`, whose leaf buffer stands across `prof_ram0` from its registers) | `signoff` clocks |
 | Register-port clock | 250 MHz, asynchronous, 120 ps | constrained; crossings pass with four listed schemes | `signoff` crossings, fourth pass |
-| Modes | functional, scan shift at 100 MHz | sdc, constrained and exceptions pass on the final database | `signoff`, fourth pass |
-| Scan | full scan, 16 chains | 16 chains (15 of 1,121 or 1,122 `clk` flops, one of 98 `cfg_clk` flops); on the final database every chain shifts its samples, but the check fails on order against the placement's stale chain report | `tests/scan/run.sh`, `check_floorplan.py` |
-| Clock gating | throughout | 91.3% of `clk` flops behind a gate | `check_cells.py` on the final database |
+| Modes | functional, scan shift at 100 MHz | sdc, constrained and exceptions pass (fourth pass's run; early run with this pass's shift SDC) | `signoff` |
+| Scan | full scan, 16 chains | 16 chains (15 of 1,121 or 1,122 `clk` flops, one of 98 `cfg_clk` flops); every chain shifts on the final database in the order that the tree stage wrote | `tests/scan/run.sh`, `check_floorplan.py`, fifth pass |
+| Clock gating | throughout | 91.3% of `clk` flops behind a gate | `check_cells.py`, fifth pass |
 | Throughput | at least 500 subcarriers per us | 501 | bench `test=workload` |
-| Outline | 3:1, long edges north and south, 52% starting utilization | 388.80 x 129.60 um die, 51.91% at floorplan; frozen (run record "RTL freeze") | `check_floorplan.py` on the final database |
-| Layers | M1 to M7 signals, M8 and M9 supply | signal wires on M1 to M7, supplies on M9 | `check_floorplan.py` on the final database |
-| Vt mix | SLVT at most 25% of cells | 13.2% SLVT | `check_cells.py` on the final database |
-| Static IR drop | under 3% per rail, 3 mW per SRAM | not met: VSS 10.03% (70.2 mV, near (123.7, 17.0) um); VDD within | `signoff` ir, fourth pass |
-| Routing | clean | not met: 2,345 router violations after pass 2 (M2 924, M3 668, M4 416); LVS finds 92 shorts | detailed route, `signoff` lvs |
-| DRC | clean with the kit's deck | not met: seven rules broken in 102 of 507 windows, 120 markers, all in the routing hot spot (M4.S.2 64, V4 17, M4.AUX.3 16, M4.S.1 16) | `signoff` drc on the GDS of `8bf259e`'s ECO stage |
-| Size | about 50,000 placed cells (bar 100,000) | 107,350 cells on the final database (without filler) | `check_cells.py` |
+| Outline | 3:1, long edges north and south, 52% starting utilization | 388.80 x 129.60 um die, 51.91% at floorplan; frozen (run record "RTL freeze") | `check_floorplan.py`, fifth pass |
+| Layers | M1 to M7 signals, M8 and M9 supply | signal wires on M1 to M7, supplies on M9 | `check_floorplan.py`, fifth pass |
+| Vt mix | SLVT at most 25% of cells | 12.2% SLVT | `check_cells.py`, fifth pass |
+| Static IR drop | under 3% per rail, 3 mW per SRAM | met: VSS 2.59% (18.1 mV), VDD 2.56% (17.9 mV), 54.05 mW on the workload at TT, with the feed points on the crossings of each rail's M9 and M8 straps | `signoff` ir, fifth pass |
+| Routing | clean | met: no router violation after pass 6 (3 h 27 min on 14 threads), and routing passes | detailed route, `signoff` routing |
+| LVS | clean | met: lvs passes (the GDS's metal and vias traced to the cells' pins) | `signoff` lvs, fifth pass |
+| DRC | clean with the kit's deck | met: drc passes on 102 of 507 windows | `signoff` drc, fifth pass |
+| Electrical | slew, capacitance, fanout limits | not met: 110 pins over the 320 ps slew limit at SS, worst 374.5 ps (logic and scan nets); at TT and FF the SE pins of 14 clock gates in `u_estimator.u_fifo` | `signoff` electrical, fifth pass |
+| Size | about 50,000 placed cells (bar 100,000) | 101,484 cells on the final database (without filler) | `check_cells.py`, fifth pass |
 | SRAM area | 11,172 um2 | 11,172 um2 (four macros) | floorplan |
-
-The tree stage of the current flow (`082fc40`, hold repaired in each mode's
-state of `scan_en`), run on the same placement, ends at setup -21.0 ps and
-hold +10.3 ps SS, +5.4 ps FF with 1,015 clock pads, 4,224 hold buffers and
-100,761 cells, against -172.0 ps, 5,023 pads, 5,888 hold buffers and
-105,953 cells in the flow run of `c6f5ef0`. It has not been routed.
 
 ## What is closed and what is open
 
@@ -73,58 +68,38 @@ crossing schemes listed for sign-off, the flow through placement with
 stitched scan chains and the scan shift simulation through all 16 chains,
 and the planned clock structure: a spine with one padded tap per logic
 column, clock gates cloned by location, every gate group padded to the same
-mean arrival and the SRAM clocks ahead of the mean. On the first routed
-database every port register lies within 45 ps of the mean, and these
-checks of `signoff` pass: design, bench, coverage, mutants, size, gatesim,
-equiv, rtl, structure, crossings, placement, macros, grid, antenna, power,
-parasitics, corners, sdc, constrained, exceptions and goals, as do the floorplan,
-cell and port-skew checks. The hand-off views (`make views`) are written.
+mean arrival and the SRAM clocks ahead of the mean. Detailed routing now
+converges: the fifth pass's database routes with no violation, and routing,
+drc, lvs, ir, power, parasitics and corners pass on it, as do the floorplan,
+cell, port-skew and scan checks. The hand-off views (`make views`) are written.
 
 Open:
 
-- The design is not signed off. The whole sign-off run of the fourth pass
-  ran every check and printed SIGNOFF FAIL: 17 checks that passed every item
-  of their own still had pending rows from before the routed database, which
-  are now removed; each item that fails stands in `signoff/pending`. The run
-  wrote `runs/signoff.csv` (`--record`).
-- Detailed routing has not converged. Its first part (passes 0 to 2, 14
-  threads, 3 h 11 min, 43 GB) left 2,345 violations, half of them in the
-  channel between the estimator's two SRAMs, beside `est_ram0`'s pins. The
-  second part (`7_route`) has not run on this design: on a small design the
-  router kept the saved wires but ran its first three passes again over
-  them, so the split may cost more than it saves. So the final database has
-  92 shorts (LVS), and DRC finds the markers of the open violations.
-- The ECO stage extracted the routed wires in its own session, which drops
-  the router's patches, and then wrote its database: 17 M2 shapes were
-  missing from the GDS and DRC found 29,559 V1 enclosure markers in 102
-  windows. The extraction now runs in a session of its own; on the same
-  routed database every shape reaches the GDS, and the first eight DRC
-  windows hold 5 such markers instead of 4,766. On that GDS the deck breaks
-  seven rules, 120 markers in all, in the routing hot spot.
-- Setup misses by 114.8 ps (81 endpoints) and hold by up to 79.8 ps on the
-  routed database, which the ECO stage did not repair (it ran with
-  `ECO_REPAIR` = 0, since its detailed route would have run the router's
-  passes again). The worst setup path is `llr_ready` through a hold buffer
-  that the tree stage's hold repair, with `scan_en` free, put on it. The
-  tree stage now repairs hold in each mode's state of `scan_en`; on the
-  same placement that ends the stage at -21.0 ps instead of -172.0 ps.
-- The scan enable net breaks the 320 ps slew limit at 210 pins (672 ps at
-  SS) on the routed database: the repairs after the tree held `scan_en` at 0,
-  which hides its net. The global route stage now repairs slew with
-  `scan_en` free, and on the same placement it leaves no slew miss (not yet
-  routed).
-- 65 clock pins exceed the 60 ps clock slew at TT (179.5 ps).
-- Static drop on VSS is 10.03%, against 3%; VDD 2.88%. Every VSS pin sees
-  at least 49.5 mV, so most of the drop is common to the whole net; both
-  grids have the same straps and via counts, and the VSS feed points lie
-  between VSS M8 straps while the VDD ones lie on theirs. The cause is not
-  established.
-- The scan shift simulation of the final database fails on chain order: the
-  tree stage reorders the chains, and the placement's report was stale. The
-  tree stage now writes the reordered chains (not yet run).
-- Placed cells: 107,350 on the final database, over the bar of 100,000
-  (100,761 after the tree with the current flow).
-- The bench runs take about 80 s together, against the 40 s that the test
+- The design is not signed off. No whole sign-off run has been made on the
+  fifth pass's database; the checks that ran on it are listed above, and each
+  item that fails stands in `signoff/pending`. `runs/signoff.csv` still holds
+  the figures of the fourth pass's whole run (`--record`).
+- Setup misses by 33.7 ps (44 endpoints, in the equalizer) and hold by up to
+  35.7 ps (`scan_in[7]` into a scan input) on the routed database, which the
+  ECO stage did not repair. On the same database the stage's full repair
+  reached -15.8 ps setup and +12.4 ps hold in its own timing, but the router's
+  first pass over the 651 changed nets was half done after 23 minutes and the
+  run was stopped. Vt swaps alone (setup -22.5 ps) lost the swapped cells'
+  wires to the incremental global router, which the stage's new check of
+  open nets caught. An ECO needs either a faster incremental route or repair
+  that keeps the wires (footprint-equal swaps in a session without the
+  router's callbacks).
+- 110 pins break the 320 ps slew limit at SS (374.5 ps); at TT and FF the
+  SE pins of 14 clock gates in `u_estimator.u_fifo` do.
+- 51 clock pins exceed the 60 ps clock slew at TT (163.2 ps). The worst
+  leaves have their buffer on the far side of an SRAM from their registers.
+- The leaf-buffer moves of `flow/clock_leaves.tcl` need routing and so were
+  not applied; they are off (`CLOCK_LEAF_UM` = 0). Their cause lies in the
+  tree stage, whose gate clones are grouped without regard to the SRAMs, and
+  in the tree builder's three `BUFx16f` per gated net, 158 of which stand in
+  the routing hot spot beside `est_ram0`.
+- Placed cells: 101,484 on the final database, over the bar of 100,000.
+- The bench runs take about 89 s together, against the 40 s that the test
   plan aimed at; the overrun run alone needs about 520,000 cycles before the
   ring can overflow.
 
@@ -143,7 +118,7 @@ KLayout and Python 3 with NumPy.
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement and stitching under `build/flow/` |
 | `make ci-flow` | placement, then the early sign-off, the floorplan and cell checks, the scan shift simulation and the four-state run |
-| `make cts grt route eco final gds` | the clock tree, global route with repair, detailed route in two saved parts, timing repair on the routed database (ECO), filler and the GDS |
+| `make cts grt route eco final gds` | the clock tree, global route with repair, detailed route, the ECO stage on the routed database, filler and the GDS |
 | `make views` | the hand-off views under `build/views/`: GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS and at FF |
 | `make signoff` | everything to GDS and the views, the own checks on the routed database, and every check of `signoff` |
 | `make units` | the unit benches |
