@@ -32,7 +32,9 @@ macros, grid, sdc, constrained, exceptions, size, goals) come from the
 fourth pass's whole run (RTL unchanged since `3b0d54f`, same placement).
 Every timing figure rests on the SRAM's typical-only model and is an
 estimate. This design is flat, so there is no flat timing across levels to
-script.
+script. A dry run of CI (`.ci/run` on a clean clone of `4717d73`, empty HOME)
+passed in 37 minutes; the later commits change only documents and the
+layout picture.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
