@@ -20,8 +20,8 @@ north, deinterleaver ports south, LLR and NCP east, register port west).
 ## Targets and results
 
 Layout and timing figures come from the fifth pass (run record "Fifth pass:
-the current tree routed, leaf clock buffers moved, feed points on the
-straps"): the third pass's placement (`c6f5ef0`), the tree and global route
+the first clean route and the causes of three misses"): the third pass's
+placement (`c6f5ef0`), the tree and global route
 stages of `082fc40`, detailed route in one session to no violation with the
 route stage of `1ec53b4`, then the ECO stage without repair, filler and GDS
 with the scripts of `4717d73`. On that database these checks of `signoff`
