@@ -5,9 +5,9 @@
 # rest are locked meanwhile). The wires of every net that such a cell touches
 # are destroyed, and the global and detailed routers route those nets again.
 # Leaf clock buffers far from their registers are moved first
-# (CLOCK_LEAF_UM, 0 to leave them). ECO_REPAIR=vt repairs setup by Vt swaps
-# alone, which need no routing. With ECO_REPAIR=0 and no such buffer, the
-# routed database passes on unchanged.
+# (CLOCK_LEAF_UM, 0 to leave them), and gate groups that capture setup
+# misses get a later clock (ECO_SKEW_MARGIN_PS, 0 to leave them). With
+# ECO_REPAIR=0 and no such buffer, the routed database passes on unchanged.
 
 # Corners
 set slow_libs $::env(SS_LIB_FILES)
@@ -58,10 +58,10 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
 # The global router records every edit from here on, so that it can route
-# the changed nets again. Its end also takes the wires off every net of a
-# cell that is only swapped to another Vt (217 nets open in the fifth pass),
-# so it is ended only where cells move or are added. The setup repair
-# crashed (signal 11) without it.
+# the changed nets again; the repairs crashed (signal 11) without it. Its end
+# also takes the wires off every net of a cell that changed its master, a Vt
+# swap of the same outline among them (217 nets were left open in the fifth
+# pass when those were spared), so every such net is routed again.
 global_route -start_incremental
 
 set cells_before {}
@@ -77,55 +77,49 @@ set leaf_cells {}
 if {$::env(CLOCK_LEAF_UM) > 0} {
   source flow/clock_leaves.tcl
   set leaf_cells [relocate_clock_leaves $::env(CLOCK_LEAF_UM) $::env(CLOCK_SPLIT_UM)]
+  report_eco_slacks "after the leaf moves"
 }
 
 # Slew and capacitance are repaired with scan_en free, so that its own net
-# is judged too. Hold is repaired in each mode's state of scan_en (shift
-# hops with 1, functional paths with 0), which leaves the paths into SE
-# pins, which no mode times, alone.
-if {$::env(ECO_REPAIR) eq "vt"} {
-  # Setup only, by Vt swaps in place, which leave every wire as it is
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-    -sequence "vt_swap"
-  report_eco_slacks "after setup repair"
-} elseif {$::env(ECO_REPAIR)} {
+# is judged too. Setup misses into clock-gate groups are met first by a
+# later clock for the group (flow/useful_skew.tcl), and the rest by sizing,
+# buffering and Vt swaps. Pin swaps, gate cloning and buffer removal are
+# left out, since they change a routed net's pins without changing a cell's
+# master. Hold is repaired in each mode's state of scan_en (shift hops with
+# 1, functional paths with 0), which leaves the paths into SE pins, which no
+# mode times, alone.
+if {$::env(ECO_REPAIR)} {
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
   set_case_analysis 0 [get_ports scan_en]
   report_eco_slacks "after design repair"
-  # Buffer removal and pin swaps are left out: they would leave routed wires
-  # on pins that changed nets.
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-    -sequence "sizeup,buffer,vt_swap"
+  if {$::env(ECO_SKEW_MARGIN_PS) > 0} {
+    source flow/clock_spine.tcl
+    source flow/useful_skew.tcl
+    set skew_pads [skew_late_groups $::env(ECO_SKEW_MARGIN_PS) $::env(CTS_PAD_BUFFERS)]
+    puts "eco: [llength $skew_pads] delay cells ahead of clock gates"
+    report_eco_slacks "after useful skew"
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+    -sequence "sizeup,buffer,vt_swap" -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   report_eco_slacks "after setup repair"
   repair_hold_by_mode
   report_eco_slacks "after hold repair"
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 }
 
 # Cells that the repair added or resized
-# A cell swapped to another Vt of the same size keeps its outline and pins,
-# so its wires stay.
-proc same_but_vt {before after} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $before {} before_base
-  regsub {_ASAP7_75t_(L|R|SL)$} $after {} after_base
-  return [expr {$before ne $after && $before_base eq $after_base}]
-}
 set changed {}
 set changed_names {}
-set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[dict exists $cells_before $name] && [same_but_vt [dict get $cells_before $name] $master]} {
-    incr vt_swaps
-    continue
-  }
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $master} {
     lappend changed $inst
     dict set changed_names $name 1
   }
 }
-puts "eco: $vt_swaps cells swapped to another Vt in place"
 foreach inst $leaf_cells {
   if {![dict exists $changed_names [$inst getName]]} {
     lappend changed $inst
@@ -138,7 +132,7 @@ dict for {name master} $cells_before {
     incr removed
   }
 }
-puts "eco: [llength $changed] cells added or resized, $removed removed"
+puts "eco: [llength $changed] cells added, resized, swapped or moved, $removed removed"
 
 if {[llength $changed] || $removed} {
   # Only the changed cells move in legalization.
@@ -182,7 +176,8 @@ if {[llength $changed] || $removed} {
 }
 if {[llength $changed] || $removed} {
   global_route -end_incremental
-  detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_ITERATION) -verbose 1
+  detailed_route -output_drc $reports/7_eco_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $::env(ECO_DRT_ITERATION) -verbose 1
   global_connect
 }
 

@@ -257,32 +257,45 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.stamp
 	@test -s $@
 
 # Timing repair on the routed database with extracted parasitics (ECO)
-# 1: slew, setup and hold, with new buffers routed again; vt: setup by Vt
-# swaps in place; 0: none. On the fifth pass's routed database the full
-# repair changed 377 cells and 651 nets, and the router's first pass over
-# them had not ended after 23 minutes (2,538 violations at half way). The Vt
-# swaps (56 cells, setup -33.7 to -22.5 ps) lose the wires of the swapped
-# cells' nets to the incremental global router, which the repair needs (it
-# crashed without it), and the stage stops on the open nets. So the fifth
-# pass ran with 0.
-ECO_REPAIR ?= 0
+# 1: slew, useful skew, setup and hold, with every changed cell's nets
+# routed again; 0: none. On the fifth pass's routed database a full repair
+# without the useful skew changed 377 cells and 651 nets, and its router's
+# first pass had not ended after 23 minutes (2,538 violations at half way),
+# so the fifth pass ran with 0. Vt swaps lose their nets' wires to the
+# incremental global router like any other change (217 open nets in that
+# pass, when they were spared), so their nets are routed again too.
+ECO_REPAIR ?= 1
 # Leaf clock buffers more than CLOCK_LEAF_UM from the median place of their
 # registers move there; registers more than CLOCK_SPLIT_UM from it get a
 # buffer of their own (flow/clock_leaves.tcl). On the global route of the
 # fifth pass 25 and 40 took the clock pins over 70 ps of slew at SS from 42
-# to 3 (global-route parasitics, 51 leaves split). The moves need routing,
-# which the fifth pass could not afford in the ECO stage, so they are off (0).
-CLOCK_LEAF_UM  ?= 0
+# to 3 (global-route parasitics, 51 leaves split).
+CLOCK_LEAF_UM  ?= 25
 CLOCK_SPLIT_UM ?= 40
+# Gate groups that capture setup misses get their clock later, up to this
+# margin over the miss (flow/useful_skew.tcl; 0 to leave them). On the
+# fifth pass's routed database, 20 delay cells took setup at SS from -33.7
+# to -16.3 ps, the rest being on the free tree (a trial in a session of
+# its own, without the other repairs); in the ECO stage, after the leaf
+# moves and the slew repair, 23 did the same.
+ECO_SKEW_MARGIN_PS ?= 8
+# Setup margin of the ECO's repair: the nets that it routes again are timed
+# on estimates until signoff extracts them, and the trial above ended at
+# +0.2 ps with no margin.
+ECO_SETUP_MARGIN_PS ?= 5
+# repair_design works to this share below the slew limit, since signoff's
+# extraction of each corner differs a little from the flow's.
+ECO_SLEW_MARGIN_PCT ?= 10
 # The ECO's router routes the changed nets in its first three passes and
 # then repairs what violations are left, up to this pass.
-ECO_DRT_ITERATION ?= 4
-export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_DRT_ITERATION
+ECO_DRT_ITERATION ?= 8
+export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_SKEW_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_DRT_ITERATION
 .PHONY: eco
 eco: $(FLOW_DIR)/7_eco.odb
 
-$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl FORCE
-	$(call stamp,$(ECO_REPAIR) $(CLOCK_LEAF_UM) $(CLOCK_SPLIT_UM) $(ECO_DRT_ITERATION) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
+$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl \
+    flow/clock_spine.tcl flow/useful_skew.tcl FORCE
+	$(call stamp,$(ECO_REPAIR) $(CLOCK_LEAF_UM) $(CLOCK_SPLIT_UM) $(ECO_SKEW_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(CTS_PAD_BUFFERS) $(ECO_DRT_ITERATION) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
 	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_extract.log flow/extract.tcl

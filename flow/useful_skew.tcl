@@ -1,0 +1,189 @@
+# Useful skew for setup misses into clock-gate groups
+#
+# On the fifth pass's routed database every setup miss into the equalizer's
+# third stage (u_equalizer.ri3, rr3, ii3, ir3, 40 of 44 endpoints, worst
+# -33.7 ps at SS) has all of its cells in SLVT already, and the gate groups
+# that capture them (u_equalizer.g_gate[3] clones 10 to 15) launch paths with
+# 115 to 212 ps to spare. Their registers' mean arrival came out 447 ps after
+# routing, against 460 ps for the launching group, and the paths between them
+# cross the die from column C1 to column C3, so the derates weigh on both
+# clock paths.
+#
+# skew_late_groups gives such a group its clock later: a delay cell ahead of
+# the gate's clock pin (pad_entry of flow/clock_spine.tcl, the same padding
+# that balances the groups after the tree). The delay is the setup shortfall
+# plus the margin, and never more than the setup slack of the paths that the
+# group launches less the margin. A group that another gate or a free tap
+# clocks is left alone; a miss at a gate's own enable pin counts for the
+# group behind that gate. The hold misses that the later clock makes on paths
+# into the group (scan hops from other groups among them) are left to the
+# hold repair that follows. Returns the delay cells added.
+
+# The clock gate whose output clocks a register's clock pin (sta pin), or ""
+# where the pin hangs on the free tree
+proc gate_of_clock_pin {pin} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set inst [get_cells -of_objects $driver]
+    set ref [get_property $inst ref_name]
+    if {[string match ICG* $ref]} {
+      return $inst
+    }
+    if {!([string match BUF* $ref] || [string match HB* $ref])} {
+      return ""
+    }
+    set pin [get_pins -of_objects $inst -filter "direction==input"]
+  }
+  return ""
+}
+
+# Registers behind a clock gate (sta instance), through the buffers of its tree
+proc registers_behind {gate} {
+  set registers {}
+  set pending [list [get_pins -of_objects $gate -filter "direction==output"]]
+  while {[llength $pending]} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set inst [get_cells -of_objects $load]
+      set ref [get_property $inst ref_name]
+      if {[string match BUF* $ref] || [string match HB* $ref]} {
+        lappend pending [get_pins -of_objects $inst -filter "direction==output"]
+      } elseif {![string match ICG* $ref] && [get_pins -quiet -of_objects $inst -filter "name==CLK"] ne ""} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+proc worst_setup_slack {args} {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow {*}$args] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+# Delay of each pad master at SS, the median over the pads of that master
+# that the tree stage placed (clock_pad_*), in ps
+proc pad_delays {masters} {
+  set block [ord::get_db_block]
+  set samples {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_pad_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $masters $master] < 0 || ([dict exists $samples $master] && [llength [dict get $samples $master]] >= 25)} {
+      continue
+    }
+    set name [$inst getName]
+    if {[catch {expr {([rise_arrival $name/Y slow] - [rise_arrival $name/A slow]) * 1e12}} delay]} {
+      continue
+    }
+    dict lappend samples $master $delay
+  }
+  set delays {}
+  dict for {master values} $samples {
+    set sorted [lsort -real $values]
+    dict set delays $master [lindex $sorted [expr {[llength $sorted] / 2}]]
+  }
+  return $delays
+}
+
+proc skew_late_groups {margin_ps pad_masters {rounds 3}} {
+  set block [ord::get_db_block]
+  set delays [pad_delays $pad_masters]
+  puts "useful skew: pad delays at SS (ps): [dict map {master delay} $delays {format %.1f $delay}]"
+  if {![dict size $delays]} {
+    error "useful skew: no pad of $pad_masters to measure"
+  }
+  set shortest [tcl::mathfunc::min {*}[dict values $delays]]
+  set pads {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Worst slack into each gate group among the endpoints short of the margin
+    set shortfall {}
+    set gates {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $margin_ps] {
+      set register [get_cells -of_objects [get_property $path endpoint]]
+      if {[string match ICG* [get_property $register ref_name]]} {
+        # A gate's enable check moves with the gate's own clock pin, and so
+        # does the group behind it.
+        set gate $register
+      } else {
+        set clock_pin [get_pins -quiet -of_objects $register -filter "name==CLK"]
+        if {$clock_pin eq ""} {
+          continue
+        }
+        set gate [gate_of_clock_pin $clock_pin]
+      }
+      if {$gate eq ""} {
+        continue
+      }
+      set key [get_full_name $gate]
+      set slack [get_property $path slack]
+      if {![dict exists $shortfall $key] || $slack < [dict get $shortfall $key]} {
+        dict set shortfall $key $slack
+        dict set gates $key $gate
+      }
+    }
+    set added 0
+    dict for {key slack} $shortfall {
+      set gate [dict get $gates $key]
+      set registers [registers_behind $gate]
+      set room [expr {[worst_setup_slack -from $registers] - $margin_ps}]
+      set need [expr {$margin_ps - $slack}]
+      # The smallest pad that covers the shortfall within the room, else the
+      # largest within the room. A pad inserted ahead of a gate gave about
+      # two thirds of its delay measured elsewhere, so the rounds add more.
+      set best ""
+      set cover ""
+      dict for {master delay} $delays {
+        if {$delay > $room} {
+          continue
+        }
+        if {$delay >= $need && ($cover eq "" || $delay < [dict get $delays $cover])} {
+          set cover $master
+        }
+        if {$best eq "" || $delay > [dict get $delays $best]} {
+          set best $master
+        }
+      }
+      if {$cover ne ""} {
+        set best $cover
+      }
+      if {$best eq ""} {
+        puts [format "useful skew: %s (%d registers) left: %.1f ps short, %.1f ps of room" $key [llength $registers] $need $room]
+        continue
+      }
+      set db_gate [sta::sta_to_db_inst $gate]
+      set index 0
+      while {[$block findInst clock_pad_[regsub -all {[^A-Za-z0-9]} [$db_gate getName] _]_$index] ne "NULL"} {
+        incr index
+      }
+      set pad [pad_entry [$db_gate getName]/CLK $best $index]
+      lappend pads $pad
+      incr added
+      puts [format "useful skew: %s (%d registers) %.1f ps short, %.1f ps of room: %s (%.1f ps)" $key \
+        [llength $registers] $need $room $best [dict get $delays $best]]
+    }
+    puts "useful skew round $round: $added delay cells"
+    if {!$added} {
+      break
+    }
+  }
+  return $pads
+}
