@@ -412,6 +412,20 @@ about 60 ps. Every SRAM input needs 50 ps of hold, while the SRAM outputs
 leave 218 ps after the edge, so the lead costs the SRAM inputs some setup
 margin and saves most of their hold buffers.
 
+The ECO stage on the routed database (``flow/eco.tcl``) changes the tree in
+two ways. Leaf buffers that legalization left more than 25 um from the
+median place of their registers, most of them across an SRAM, move back to
+their registers, and registers more than 40 um from that place get a leaf
+buffer of their own (``flow/clock_leaves.tcl``). And a gate group whose
+registers capture setup misses gets its clock later by delay cells ahead of
+the gate's clock pin, never by more than the setup slack of the paths that
+the group launches (``flow/useful_skew.tcl``). On the fifth pass's routed
+database that was the equalizer's third stage (``u_equalizer.g_gate[3]``),
+whose paths come from the second stage in column C1 and are SLVT
+throughout; the groups' means after routing spread from 413 to 481 ps at
+SS, against 445 to 467 ps after the tree stage. Hold repair follows both
+changes.
+
 Scan
 ----
 

@@ -1,23 +1,15 @@
 # Useful skew for setup misses into clock-gate groups
 #
-# On the fifth pass's routed database every setup miss into the equalizer's
-# third stage (u_equalizer.ri3, rr3, ii3, ir3, 40 of 44 endpoints, worst
-# -33.7 ps at SS) has all of its cells in SLVT already, and the gate groups
-# that capture them (u_equalizer.g_gate[3] clones 10 to 15) launch paths with
-# 115 to 212 ps to spare. Their registers' mean arrival came out 447 ps after
-# routing, against 460 ps for the launching group, and the paths between them
-# cross the die from column C1 to column C3, so the derates weigh on both
-# clock paths.
-#
-# skew_late_groups gives such a group its clock later: a delay cell ahead of
-# the gate's clock pin (pad_entry of flow/clock_spine.tcl, the same padding
-# that balances the groups after the tree). The delay is the setup shortfall
-# plus the margin, and never more than the setup slack of the paths that the
-# group launches less the margin. A group that another gate or a free tap
-# clocks is left alone; a miss at a gate's own enable pin counts for the
-# group behind that gate. The hold misses that the later clock makes on paths
-# into the group (scan hops from other groups among them) are left to the
-# hold repair that follows. Returns the delay cells added.
+# The equalizer's third stage missed setup by up to 33.7 ps on the fifth
+# pass's routed wires with every cell of its paths in SLVT, because its gate
+# groups came out about 15 ps earlier than the group that launches into them
+# and the two clock paths part at the spine. We delay such a group's clock by
+# a pad cell ahead of its gate's clock pin (pad_entry of
+# flow/clock_spine.tcl), by the shortfall plus the margin and never by more
+# than the setup slack of the paths that the group launches. A miss at a
+# gate's own enable pin counts for the group behind it, and groups on the
+# free tree are left to the setup repair. The hold repair that follows mends
+# the paths into the group that the later clock breaks.
 
 # The clock gate whose output clocks a register's clock pin (sta pin), or ""
 # where the pin hangs on the free tree
