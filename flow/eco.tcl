@@ -174,10 +174,58 @@ if {[llength $changed] || $removed} {
   }
   puts "eco: [dict size $nets] nets routed again"
 }
+# Pins that the router's last error names as having no access point
+proc pins_without_access {log} {
+  set pins {}
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that the repair did not touch; in the first run of this stage that came
+# 2 h 27 min in, at the third pass, on a scan enable pin. The wires of every
+# net on that pin's cell are then taken off too, and the router runs again.
+# The repaired database is written first, for a look at such a stop.
 if {[llength $changed] || $removed} {
   global_route -end_incremental
-  detailed_route -output_drc $reports/7_eco_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $::env(ECO_DRT_ITERATION) -verbose 1
+  write_db $flow_dir/7_eco_repaired.odb
+  set log $flow_dir/logs/7_eco.log
+  set handled {}
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/7_eco_drc.rpt -drc_report_iter_step 1 \
+                   -droute_end_iter $::env(ECO_DRT_ITERATION) -verbose 1} route_error]} {
+      break
+    }
+    set pins {}
+    foreach pin [pins_without_access $log] {
+      if {![dict exists $handled $pin]} {
+        lappend pins $pin
+      }
+    }
+    if {$attempt >= $::env(ECO_DRT_RETRIES) || ![string match *DRT-1231* $route_error] || ![llength $pins]} {
+      error "eco: detailed route stopped: $route_error"
+    }
+    foreach pin $pins {
+      dict set handled $pin 1
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no cell for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    puts "eco: router stopped on [llength $pins] pins without access point ([join $pins {, }]); their cells' nets are routed again"
+  }
   global_connect
 }
 
