@@ -57,6 +57,23 @@ report_eco_slacks "routed"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
+# The tree builder's rules (CTS_NDR_*, double spacing) come off its nets,
+# the spine keeping its own. A router started on the routed database judged
+# the existing shapes of 1,380 such nets and their cells' pins against the
+# doubled spacing and left about 2,900 spacings to the rails that no pass
+# mended; sign-off holds those nets to the LEF's spacing.
+set tree_rules 0
+if {$::env(ECO_DROP_TREE_RULES)} {
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+      $net setNonDefaultRule NULL
+      incr tree_rules
+    }
+  }
+}
+puts "eco: tree builder's rule taken off $tree_rules nets"
+
 # The global router records every edit from here on, so that it can route
 # the changed nets again; the repairs crashed (signal 11) without it. Its end
 # also takes the wires off every net of a cell that changed its master, a Vt

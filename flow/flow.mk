@@ -289,15 +289,18 @@ ECO_SLEW_MARGIN_PCT ?= 10
 # The ECO's router routes the changed nets in its first three passes and
 # then repairs what violations are left, up to this pass.
 ECO_DRT_ITERATION ?= 8
+# 1 takes the tree builder's non-default rules off its nets before the
+# ECO's routing (run record "Sixth pass: the ECO repair on the routed database")
+ECO_DROP_TREE_RULES ?= 1
 # Router runs after a stop on a pin without an access point (DRT-1231)
 ECO_DRT_RETRIES ?= 2
-export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_SKEW_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_DRT_ITERATION ECO_DRT_RETRIES
+export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_SKEW_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_DRT_ITERATION ECO_DRT_RETRIES ECO_DROP_TREE_RULES
 .PHONY: eco
 eco: $(FLOW_DIR)/7_eco.odb
 
 $(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl \
     flow/clock_spine.tcl flow/useful_skew.tcl FORCE
-	$(call stamp,$(ECO_REPAIR) $(CLOCK_LEAF_UM) $(CLOCK_SPLIT_UM) $(ECO_SKEW_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(CTS_PAD_BUFFERS) $(ECO_DRT_ITERATION) $(ECO_DRT_RETRIES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
+	$(call stamp,$(ECO_REPAIR) $(CLOCK_LEAF_UM) $(CLOCK_SPLIT_UM) $(ECO_SKEW_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(CTS_PAD_BUFFERS) $(ECO_DRT_ITERATION) $(ECO_DRT_RETRIES) $(ECO_DROP_TREE_RULES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
 	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_extract.log flow/extract.tcl
