@@ -63,7 +63,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 # doubled spacing and left about 2,900 spacings to the rails that no pass
 # mended; sign-off holds those nets to the LEF's spacing.
 set tree_rules 0
-if {$::env(ECO_DROP_TREE_RULES)} {
+if {$::env(ECO_DROP_TREE_RULES) && ($::env(ECO_REPAIR) || $::env(CLOCK_LEAF_UM) > 0)} {
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {

@@ -263,14 +263,17 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.stamp
 # first pass had not ended after 23 minutes (2,538 violations at half way),
 # so the fifth pass ran with 0. Vt swaps lose their nets' wires to the
 # incremental global router like any other change (217 open nets in that
-# pass, when they were spared), so their nets are routed again too.
-ECO_REPAIR ?= 1
+# pass, when they were spared), so their nets are routed again too. The
+# sixth pass ran it with 1 and CLOCK_LEAF_UM = 25, and its router stopped
+# (DRT-1231) before a database was written, so the defaults still give the
+# fifth pass's database, on which the whole sign-off ran.
+ECO_REPAIR ?= 0
 # Leaf clock buffers more than CLOCK_LEAF_UM from the median place of their
 # registers move there; registers more than CLOCK_SPLIT_UM from it get a
 # buffer of their own (flow/clock_leaves.tcl). On the global route of the
 # fifth pass 25 and 40 took the clock pins over 70 ps of slew at SS from 42
 # to 3 (global-route parasitics, 51 leaves split).
-CLOCK_LEAF_UM  ?= 25
+CLOCK_LEAF_UM  ?= 0
 CLOCK_SPLIT_UM ?= 40
 # Gate groups that capture setup misses get their clock later, up to this
 # margin over the miss (flow/useful_skew.tcl; 0 to leave them). On the
@@ -280,8 +283,8 @@ CLOCK_SPLIT_UM ?= 40
 # moves and the slew repair, 23 did the same.
 ECO_SKEW_MARGIN_PS ?= 8
 # Setup margin of the ECO's repair: the nets that it routes again are timed
-# on estimates until signoff extracts them, and the trial above ended at
-# +0.2 ps with no margin.
+# on estimates until signoff extracts them, and the sixth pass's first
+# stage run ended its repairs at +0.2 ps with no margin.
 ECO_SETUP_MARGIN_PS ?= 5
 # repair_design works to this share below the slew limit, since signoff's
 # extraction of each corner differs a little from the flow's.
@@ -289,8 +292,8 @@ ECO_SLEW_MARGIN_PCT ?= 10
 # The ECO's router routes the changed nets in its first three passes and
 # then repairs what violations are left, up to this pass.
 ECO_DRT_ITERATION ?= 8
-# 1 takes the tree builder's non-default rules off its nets before the
-# ECO's routing (run record "Sixth pass: the ECO repair on the routed database")
+# 1 takes the tree builder's non-default rules off its nets when the ECO
+# routes (run record "Sixth pass: the ECO repair on the routed database")
 ECO_DROP_TREE_RULES ?= 1
 # Router runs after a stop on a pin without an access point (DRT-1231)
 ECO_DRT_RETRIES ?= 2

@@ -225,6 +225,22 @@ Runs past placement
      - 0 on every layer
      - 0 router violations; drc and lvs pass
      - see the record (101,484 cells)
+   * - ECO stage of ``19dcb6a`` with repair on the fifth pass's routed database (Sixth pass: the ECO repair on the routed database)
+     - stopped in the ECO's detailed route (DRT-1231, third pass)
+     - +6.0 (stage's own timing before routing)
+     - 0
+     - +12.4 slow, +10.0 fast (before routing)
+     - not run
+     - 3,603 router violations after the second pass
+     - not reported (545 cells changed)
+   * - whole sign-off run on the fifth pass's final database (Sixth pass: the ECO repair on the routed database)
+     - sign-off: SIGNOFF OPEN, 25 checks passed
+     - -33.7 (sign-off, extracted, functional mode)
+     - -672
+     - -35.7 slow, -18.6 fast (functional and shift)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - 15,631 um2 of cells (sign-off figure)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

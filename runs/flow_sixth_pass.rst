@@ -174,3 +174,23 @@ What was not run
 No repaired database exists, so there is no final database, GDS, views or
 sign-off of the ECO. The fifth pass's database stays the best routed one,
 and this pass ran the whole sign-off on it instead (below).
+
+Whole sign-off run on the fifth pass's database
+-----------------------------------------------
+
+``signoff run signoff/demod_slice.toml -j 14 --record`` on the fifth pass's
+final database, GDS and netlist, with the configuration and pending list of
+``b7a33b8``, in 1 h 15 min (23.3 GB peak)::
+
+    PASS  rtl          6 of 6 items passed, 3968 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN demod_slice (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The three open checks are the three rows of ``signoff/pending``, with the
+figures that the fifth pass's runs with ``--only`` gave (setup -33.7 ps,
+hold -35.7 ps, 110 pins over the slew limit at SS, 51 clock pins over 60 ps
+at TT). Every other check passes, the lock among them, and the bench runs
+took 68 s in all. The fourth pass's failures of gatesim, rtl and goals were
+stale pending rows and are gone. ``runs/signoff.csv`` now holds this run's
+figures (setup -0.0337 ns, hold -0.0357 ns, 54.05 mW, 835,947 um of wire).
