@@ -97,11 +97,11 @@ Open:
   that has been through a router yet.
 - 110 pins break the 320 ps slew limit at SS (374.5 ps); at TT and FF the
   SE pins of 14 clock gates in `u_estimator.u_fifo` do. The ECO's slew
-  repair (169 buffers on 101 nets) is in the database that was not routed.
+  repair (169 buffers on 101 nets) was part of the run whose router stopped.
 - 51 clock pins exceed the 60 ps clock slew at TT (163.2 ps). The worst
   leaves have their buffer on the far side of an SRAM from their registers;
   the ECO stage moves them (`flow/clock_leaves.tcl`, `CLOCK_LEAF_UM` = 25),
-  in the same unrouted database. Their cause lies in the tree stage, whose
+  in the same run. Their cause lies in the tree stage, whose
   gate clones are grouped without regard to the SRAMs, and in the tree
   builder's three `BUFx16f` per gated net, 158 of which stand in the
   routing hot spot beside `est_ram0`.
