@@ -15,6 +15,7 @@ set fast_libs $::env(FF_LIB_FILES)
 set ::env(SS_LIB_FILES) {}
 define_corners slow fast
 source flow/load.tcl
+source flow/route_retry.tcl
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
 }
@@ -29,6 +30,7 @@ foreach pattern $::env(DONT_USE_CELLS) {
 load_stage $flow_dir/7_route.odb 0
 set_dont_use $dont_use_cells
 set reports $flow_dir/reports
+file delete {*}[glob -nocomplain $reports/7_eco_drc.rpt*]
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires, extracted in a session of their own
@@ -191,71 +193,15 @@ if {[llength $changed] || $removed} {
   }
   puts "eco: [dict size $nets] nets routed again"
 }
-# Pins that the router's last error names as having no access point
-proc pins_without_access {log} {
-  set pins {}
-  set file [open $log]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $file
-  return [lsort -unique $pins]
-}
-
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# net that the repair did not touch; in the first run of this stage that came
-# 2 h 27 min in, at the third pass, on a scan enable pin. The wires of every
-# net on that pin's cell are then taken off too, and the router runs again.
-# The repaired database is written first, for a look at such a stop.
+# The repaired database is written first, for a look at a router's stop.
 if {[llength $changed] || $removed} {
   global_route -end_incremental
   write_db $flow_dir/7_eco_repaired.odb
-  set log $flow_dir/logs/7_eco.log
-  set handled {}
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/7_eco_drc.rpt -drc_report_iter_step 1 \
-                   -droute_end_iter $::env(ECO_DRT_ITERATION) -verbose 1} route_error]} {
-      break
-    }
-    set pins {}
-    foreach pin [pins_without_access $log] {
-      if {![dict exists $handled $pin]} {
-        lappend pins $pin
-      }
-    }
-    if {$attempt >= $::env(ECO_DRT_RETRIES) || ![string match *DRT-1231* $route_error] || ![llength $pins]} {
-      error "eco: detailed route stopped: $route_error"
-    }
-    foreach pin $pins {
-      dict set handled $pin 1
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no cell for $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    puts "eco: router stopped on [llength $pins] pins without access point ([join $pins {, }]); their cells' nets are routed again"
-  }
+  detailed_route_retrying $reports/7_eco_drc.rpt $::env(ECO_DRT_ITERATION) $::env(ECO_DRT_RETRIES)
   global_connect
 }
 
-# Every signal net with two pins or more must still have its wires.
-set open_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-    incr open_nets
-  }
-}
-if {$open_nets} {
-  error "eco: $open_nets signal nets have no wires"
-}
+check_nets_routed
 
 report_check_types -max_slew -max_capacitance -max_fanout
 write_db $flow_dir/7_eco.odb

@@ -297,12 +297,15 @@ ECO_DRT_ITERATION ?= 8
 ECO_DROP_TREE_RULES ?= 1
 # Router runs after a stop on a pin without an access point (DRT-1231)
 ECO_DRT_RETRIES ?= 2
-export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_SKEW_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_DRT_ITERATION ECO_DRT_RETRIES ECO_DROP_TREE_RULES
+# Rounds of routing again the nets that the ECO's router left violations on
+# (flow/eco_clean.tcl)
+ECO_CLEAN_ROUNDS ?= 2
+export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_SKEW_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_DRT_ITERATION ECO_DRT_RETRIES ECO_DROP_TREE_RULES ECO_CLEAN_ROUNDS
 .PHONY: eco
-eco: $(FLOW_DIR)/7_eco.odb
+eco: $(FLOW_DIR)/7_eco_clean.odb
 
 $(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl \
-    flow/clock_spine.tcl flow/useful_skew.tcl FORCE
+    flow/clock_spine.tcl flow/useful_skew.tcl flow/route_retry.tcl FORCE
 	$(call stamp,$(ECO_REPAIR) $(CLOCK_LEAF_UM) $(CLOCK_SPLIT_UM) $(ECO_SKEW_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(CTS_PAD_BUFFERS) $(ECO_DRT_ITERATION) $(ECO_DRT_RETRIES) $(ECO_DROP_TREE_RULES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
@@ -310,7 +313,14 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
 	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_eco.log flow/eco.tcl
 	@test -s $@
 
-$(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/7_eco.odb flow/load.tcl flow/final.tcl FORCE
+$(FLOW_DIR)/7_eco_clean.stamp: $(FLOW_DIR)/7_eco.odb flow/load.tcl flow/eco_clean.tcl flow/route_retry.tcl FORCE
+	$(call stamp,$(ECO_CLEAN_ROUNDS) $(ECO_DRT_ITERATION) $(ECO_DRT_RETRIES))
+
+$(FLOW_DIR)/7_eco_clean.odb: $(FLOW_DIR)/7_eco_clean.stamp
+	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_eco_clean.log flow/eco_clean.tcl
+	@test -s $@
+
+$(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/7_eco_clean.odb flow/load.tcl flow/final.tcl FORCE
 	$(call stamp,$(FILL_CELLS))
 
 $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/8_final.stamp

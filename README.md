@@ -29,7 +29,7 @@ was made on that database with the configuration and pending list of
 `b7a33b8` (run record "Sixth pass: the ECO repair on the routed database");
 it ended SIGNOFF OPEN in 1 h 15 min on 14 cores, with 25 checks passed
 and only slack, clocks and electrical open, the three rows of
-`signoff/pending`. `runs/signoff.csv` holds its figures Every timing figure rests on the SRAM's typical-only model
+`signoff/pending`. `runs/signoff.csv` holds its figures. Every timing figure rests on the SRAM's typical-only model
 and is an estimate. This design is flat, so there is no flat timing across
 levels to script. A dry run of CI (`.ci/run` on a clean clone of `4717d73`,
 empty HOME) passed in 37 minutes; the later commits change the ECO stage and
