@@ -27,17 +27,19 @@ foreach pattern $::env(DONT_USE_CELLS) {
   lappend dont_use_cells {*}[get_lib_cells -quiet */$pattern]
 }
 
-load_stage $flow_dir/7_route.odb 0
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+load_stage $flow_dir/$eco_in.odb 0
 set_dont_use $dont_use_cells
 set reports $flow_dir/reports
-file delete {*}[glob -nocomplain $reports/7_eco_drc.rpt*]
+file delete {*}[glob -nocomplain $reports/${eco_out}_drc.rpt*]
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires, extracted in a session of their own
 # (flow/extract.tcl, which keeps the router's patches out of harm's way), read
 # for each corner
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/7_route.spef
+  read_spef -corner $corner $flow_dir/$eco_in.spef
 }
 
 # The port budgets count from the registers' mean arrival, so the SDC is read
@@ -114,6 +116,7 @@ if {$::env(ECO_REPAIR)} {
   report_eco_slacks "after design repair"
   if {$::env(ECO_SKEW_MARGIN_PS) > 0} {
     source flow/clock_spine.tcl
+    source flow/clock_report.tcl
     source flow/useful_skew.tcl
     set skew_pads [skew_late_groups $::env(ECO_SKEW_MARGIN_PS) $::env(CTS_PAD_BUFFERS)]
     puts "eco: [llength $skew_pads] delay cells ahead of clock gates"
@@ -196,12 +199,12 @@ if {[llength $changed] || $removed} {
 # The repaired database is written first, for a look at a router's stop.
 if {[llength $changed] || $removed} {
   global_route -end_incremental
-  write_db $flow_dir/7_eco_repaired.odb
-  detailed_route_retrying $reports/7_eco_drc.rpt $::env(ECO_DRT_ITERATION) $::env(ECO_DRT_RETRIES)
+  write_db $flow_dir/${eco_out}_repaired.odb
+  detailed_route_retrying $reports/${eco_out}_drc.rpt $::env(ECO_DRT_ITERATION) $::env(ECO_DRT_RETRIES)
   global_connect
 }
 
 check_nets_routed
 
 report_check_types -max_slew -max_capacitance -max_fanout
-write_db $flow_dir/7_eco.odb
+write_db $flow_dir/$eco_out.odb

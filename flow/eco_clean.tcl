@@ -9,7 +9,9 @@
 
 source flow/load.tcl
 source flow/route_retry.tcl
-load_stage $flow_dir/7_eco.odb 0
+set clean_in $::env(CLEAN_IN)
+set clean_out $::env(CLEAN_OUT)
+load_stage $flow_dir/$clean_in.odb 0
 set reports $flow_dir/reports
 set block [ord::get_db_block]
 
@@ -40,12 +42,12 @@ proc violation_nets {report} {
 }
 
 # The ECO stage writes its router's report only when it routes.
-set report $reports/7_eco_drc.rpt
+set report $reports/${clean_in}_drc.rpt
 set nets {}
 if {[file exists $report]} {
   set nets [violation_nets $report]
 }
-file delete {*}[glob -nocomplain $reports/7_eco_clean_drc.rpt*]
+file delete {*}[glob -nocomplain $reports/${clean_out}_drc.rpt*]
 
 for {set round 1} {[dict size $nets] && $round <= $::env(ECO_CLEAN_ROUNDS)} {incr round} {
   puts "eco_clean: round $round routes [dict size $nets] nets again"
@@ -54,11 +56,11 @@ for {set round 1} {[dict size $nets] && $round <= $::env(ECO_CLEAN_ROUNDS)} {inc
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route_retrying $reports/7_eco_clean_drc.rpt $::env(ECO_DRT_ITERATION) $::env(ECO_DRT_RETRIES)
-  set nets [violation_nets $reports/7_eco_clean_drc.rpt]
+  detailed_route_retrying $reports/${clean_out}_drc.rpt $::env(ECO_DRT_ITERATION) $::env(ECO_DRT_RETRIES)
+  set nets [violation_nets $reports/${clean_out}_drc.rpt]
 }
 global_connect
 check_nets_routed
 puts "eco_clean: [dict size $nets] nets with router violations left"
 
-write_db $flow_dir/7_eco_clean.odb
+write_db $flow_dir/$clean_out.odb

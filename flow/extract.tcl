@@ -8,7 +8,7 @@
 # windows, 4,766 V1 enclosure markers (V1.M2.EN.2); extracted here, none of
 # the first and 5 of the second.
 source flow/load.tcl
-load_stage $flow_dir/7_route.odb 0
+load_stage $flow_dir/$::env(EXTRACT_STAGE).odb 0
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/7_route.spef
+write_spef $flow_dir/$::env(EXTRACT_STAGE).spef

@@ -258,22 +258,18 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.stamp
 
 # Timing repair on the routed database with extracted parasitics (ECO)
 # 1: slew, useful skew, setup and hold, with every changed cell's nets
-# routed again; 0: none. On the fifth pass's routed database a full repair
-# without the useful skew changed 377 cells and 651 nets, and its router's
-# first pass had not ended after 23 minutes (2,538 violations at half way),
-# so the fifth pass ran with 0. Vt swaps lose their nets' wires to the
-# incremental global router like any other change (217 open nets in that
-# pass, when they were spared), so their nets are routed again too. The
-# sixth pass ran it with 1 and CLOCK_LEAF_UM = 25, and its router stopped
-# (DRT-1231) before a database was written, so the defaults still give the
-# fifth pass's database, on which the whole sign-off ran.
-ECO_REPAIR ?= 0
+# routed again; 0: none. Vt swaps lose their nets' wires to the incremental
+# global router like any other change (217 open nets in the fifth pass, when
+# they were spared), so their nets are routed again too. The fifth pass ran
+# with 0, the seventh with 1 in both rounds (run record "Seventh pass: two
+# ECO rounds to a clean route").
+ECO_REPAIR ?= 1
 # Leaf clock buffers more than CLOCK_LEAF_UM from the median place of their
 # registers move there; registers more than CLOCK_SPLIT_UM from it get a
 # buffer of their own (flow/clock_leaves.tcl). On the global route of the
 # fifth pass 25 and 40 took the clock pins over 70 ps of slew at SS from 42
 # to 3 (global-route parasitics, 51 leaves split).
-CLOCK_LEAF_UM  ?= 0
+CLOCK_LEAF_UM  ?= 25
 CLOCK_SPLIT_UM ?= 40
 # Gate groups that capture setup misses get their clock later, up to this
 # margin over the miss (flow/useful_skew.tcl; 0 to leave them). On the
@@ -293,7 +289,8 @@ ECO_SLEW_MARGIN_PCT ?= 10
 # then repairs what violations are left, up to this pass.
 ECO_DRT_ITERATION ?= 8
 # 1 takes the tree builder's non-default rules off its nets when the ECO
-# routes (run record "Sixth pass: the ECO repair on the routed database")
+# routes. With the rules, the router's first pass on the repaired database
+# took 69.8 minutes and left 8,388 violations; without, 16.8 and 3,684.
 ECO_DROP_TREE_RULES ?= 1
 # Router runs after a stop on a pin without an access point (DRT-1231)
 ECO_DRT_RETRIES ?= 2
@@ -302,25 +299,37 @@ ECO_DRT_RETRIES ?= 2
 ECO_CLEAN_ROUNDS ?= 2
 export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_SKEW_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_DRT_ITERATION ECO_DRT_RETRIES ECO_DROP_TREE_RULES ECO_CLEAN_ROUNDS
 .PHONY: eco
-eco: $(FLOW_DIR)/7_eco_clean.odb
+eco: $(FLOW_DIR)/7_eco2_clean.odb
 
-$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/7_route.odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl \
-    flow/clock_spine.tcl flow/useful_skew.tcl flow/route_retry.tcl FORCE
-	$(call stamp,$(ECO_REPAIR) $(CLOCK_LEAF_UM) $(CLOCK_SPLIT_UM) $(ECO_SKEW_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(CTS_PAD_BUFFERS) $(ECO_DRT_ITERATION) $(ECO_DRT_RETRIES) $(ECO_DROP_TREE_RULES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) $(REPAIR_SETTINGS) $(DRT_END_ITERATION))
+# One ECO round on a routed stage $(1): its parasitics, the repair and the
+# router ($(2)), then the nets that the router left violations on routed
+# again ($(2)_clean). The second round starts from the first's database and
+# its own extraction, since the first round's routing moves the parasitics
+# that its repair was judged on (in the seventh pass, setup +6.0 ps in the
+# repair's timing came out -4.6 ps in sign-off's). $(3) holds the round's
+# own settings: the second keeps port registers' groups out of the useful
+# skew (ECO_SKEW_KEEP_PORTS, flow/useful_skew.tcl).
+define eco_round
+$(FLOW_DIR)/$(2).stamp: $(FLOW_DIR)/$(1).odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl \
+    flow/clock_spine.tcl flow/clock_report.tcl flow/useful_skew.tcl flow/route_retry.tcl FORCE
+	$$(call stamp,$$(ECO_REPAIR) $$(CLOCK_LEAF_UM) $$(CLOCK_SPLIT_UM) $$(ECO_SKEW_MARGIN_PS) $$(ECO_SETUP_MARGIN_PS) $$(ECO_SLEW_MARGIN_PCT) $$(CTS_PAD_BUFFERS) $$(ECO_DRT_ITERATION) $$(ECO_DRT_RETRIES) $$(ECO_DROP_TREE_RULES) $(3) $$(HOLD_MARGIN_PS) $$(HOLD_BUFFER_PCT) $$(HOLD_SETUP_GUARD_PS) $$(REPAIR_SETTINGS) $$(DRT_END_ITERATION))
 
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.stamp
-	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_extract.log flow/extract.tcl
-	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_eco.log flow/eco.tcl
-	@test -s $@
+$(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(2).stamp
+	EXTRACT_STAGE=$(1) $$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/$(1)_extract.log flow/extract.tcl
+	ECO_IN=$(1) ECO_OUT=$(2) $(3) $$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/$(2).log flow/eco.tcl
+	@test -s $$@
 
-$(FLOW_DIR)/7_eco_clean.stamp: $(FLOW_DIR)/7_eco.odb flow/load.tcl flow/eco_clean.tcl flow/route_retry.tcl FORCE
-	$(call stamp,$(ECO_CLEAN_ROUNDS) $(ECO_DRT_ITERATION) $(ECO_DRT_RETRIES))
+$(FLOW_DIR)/$(2)_clean.stamp: $(FLOW_DIR)/$(2).odb flow/load.tcl flow/eco_clean.tcl flow/route_retry.tcl FORCE
+	$$(call stamp,$$(ECO_CLEAN_ROUNDS) $$(ECO_DRT_ITERATION) $$(ECO_DRT_RETRIES))
 
-$(FLOW_DIR)/7_eco_clean.odb: $(FLOW_DIR)/7_eco_clean.stamp
-	$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/7_eco_clean.log flow/eco_clean.tcl
-	@test -s $@
+$(FLOW_DIR)/$(2)_clean.odb: $(FLOW_DIR)/$(2)_clean.stamp
+	CLEAN_IN=$(2) CLEAN_OUT=$(2)_clean $$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/$(2)_clean.log flow/eco_clean.tcl
+	@test -s $$@
+endef
+$(eval $(call eco_round,7_route,7_eco,ECO_SKEW_KEEP_PORTS=0))
+$(eval $(call eco_round,7_eco_clean,7_eco2,ECO_SKEW_KEEP_PORTS=1))
 
-$(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/7_eco_clean.odb flow/load.tcl flow/final.tcl FORCE
+$(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/7_eco2_clean.odb flow/load.tcl flow/final.tcl FORCE
 	$(call stamp,$(FILL_CELLS))
 
 $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/8_final.stamp

@@ -103,6 +103,14 @@ proc skew_late_groups {margin_ps pad_masters {rounds 3}} {
     error "useful skew: no pad of $pad_masters to measure"
   }
   set shortest [tcl::mathfunc::min {*}[dict values $delays]]
+  # With ECO_SKEW_KEEP_PORTS, a group that holds a port register keeps its
+  # clock, since the port budgets count from the mean arrival. In the seventh
+  # pass's first ECO round, which ran without it, a pad ahead of an equalizer
+  # gate took the chain end behind it (scan_out) to +54.1 ps.
+  set port_cells {}
+  if {$::env(ECO_SKEW_KEEP_PORTS)} {
+    set port_cells [port_registers]
+  }
   set pads {}
   for {set round 0} {$round < $rounds} {incr round} {
     # Worst slack into each gate group among the endpoints short of the margin
@@ -136,6 +144,16 @@ proc skew_late_groups {margin_ps pad_masters {rounds 3}} {
     dict for {key slack} $shortfall {
       set gate [dict get $gates $key]
       set registers [registers_behind $gate]
+      set ports 0
+      foreach register $registers {
+        if {[dict exists $port_cells [[sta::sta_to_db_inst $register] getName]]} {
+          incr ports
+        }
+      }
+      if {$ports} {
+        puts [format "useful skew: %s (%d registers) left: %d port registers behind it" $key [llength $registers] $ports]
+        continue
+      }
       set room [expr {[worst_setup_slack -from $registers] - $margin_ps}]
       set need [expr {$margin_ps - $slack}]
       # The smallest pad that covers the shortfall within the room, else the
