@@ -424,7 +424,9 @@ database that was the equalizer's third stage (``u_equalizer.g_gate[3]``),
 whose paths come from the second stage in column C1 and are SLVT
 throughout; the groups' means after routing spread from 413 to 481 ps at
 SS, against 445 to 467 ps after the tree stage. Hold repair follows both
-changes.
+changes. The stage runs twice, the second time on the first round's routed
+and extracted database, and there a group that holds a port register keeps
+its clock, so that the port budgets still count from the mean arrival.
 
 Scan
 ----

@@ -241,6 +241,22 @@ Runs past placement
      - 0 on every layer
      - 0 router violations; drc and lvs pass
      - 15,631 um2 of cells (sign-off figure)
+   * - first ECO round (without the tree builder's rules) and the router's violating nets routed again, filler, GDS, sign-off groups (Seventh pass: two ECO rounds to a clean route)
+     - sign-off checks of a clean routed database
+     - -4.6 (sign-off, extracted, functional mode)
+     - -4.6
+     - -0.3 slow, -10.2 fast (functional and shift)
+     - 0 on every layer
+     - 98 router violations after the ECO's router, 0 after routing 88 nets again; lvs and routing pass
+     - not reported (545 cells changed)
+   * - second ECO round on the first round's clean database, filler, GDS, sign-off groups slack, clocks and electrical (Seventh pass: two ECO rounds to a clean route)
+     - sign-off checks of a clean routed database
+     - +2.8 (sign-off, extracted, functional mode)
+     - 0
+     - +4.0 worst of SS, TT and FF (functional and shift)
+     - 0 on every layer
+     - 0 router violations; drc and lvs not run on this round
+     - not reported (102,020 cells)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

@@ -128,9 +128,99 @@ kept as it ran, so that make rebuilds it.
 Second ECO round
 ----------------
 
-The misses left are small, and the first round's routing moved the
+The misses left were small, and the first round's routing moved the
 parasitics that its repair was judged on (+6.0 ps in its own timing came
 out -4.6 ps). The flow therefore runs the ECO stage once more on the clean
 database, with its own extraction, and routes again what its router leaves
 (``7_eco2``, ``7_eco2_clean``); ``flow/final.tcl`` reads the second round's
-database.
+database. On the new extraction the stage's own timing equalled sign-off's
+first-round figures (setup -4.6 ps, hold -0.3 ps SS and -10.2 ps FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS SS (ps)
+     - Hold WNS SS (ps)
+     - Hold WNS FF (ps)
+     - Cells
+   * - first round's clean database
+     - -4.6
+     - -0.3
+     - -10.2
+     -
+   * - leaf moves
+     - -4.6
+     - -0.4
+     - -6.7
+     - 18 moved or added
+   * - slew repair
+     - -4.6
+     - -0.4
+     - -6.7
+     - 18 buffers on 14 nets
+   * - useful skew
+     - +6.8
+     - +6.5
+     - -5.8
+     - 3 delay cells (one ahead of ``u_prof_arbiter.g_piece[7]``'s gate)
+   * - hold repair by mode
+     - +6.8
+     - +15.2
+     - +10.0
+     - 7 buffers (``scan_en`` 1), 56 (``scan_en`` 0)
+
+It changed 103 cells and routed 183 nets again. Its router left 574, 11, 4
+and then no violation, in 28 minutes, so the clean stage passed the
+database on unchanged.
+
+Sign-off of the second round
+----------------------------
+
+Filler, the GDS, the own checks and ``signoff run --only
+slack,clocks,electrical`` on the second round's database (each group in its
+own folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First round
+     - Second round
+   * - Setup WNS at SS (func)
+     - -4.6 ps, 1 endpoint
+     - +2.8 ps (met)
+   * - Hold WNS, worst corner
+     - -10.2 ps at FF, 6 endpoints
+     - +4.0 ps (met)
+   * - Slew over 320 ps at SS
+     - 5 pins (355.2 ps)
+     - 3 pins (355.3 ps), none at TT and FF
+   * - Clock pins over 60 ps at TT
+     - 6 (70.4 ps)
+     - 6 (70.4 ps)
+   * - Port registers, own check at SS
+     - +54.1 ps (``u_equalizer.ir3[1][17]``)
+     - +54.0 ps, the same register
+   * - Cells (``check_cells.py``)
+     - not counted
+     - 102,020, SLVT 12.2%, 91.3% of ``clk`` flops gated
+
+The slack check passes in every mode and corner. The three slew misses are
+on one net (``_004465_``): an ``SDFHx1`` output (``u_estimator.fill_vector_q[59]``)
+drives the scan input beside it and an inverter 40 um away. The ECO's own
+report after routing shows the same 355 ps on it, so its slew repair saw
+the net and inserted nothing there in either round; we have not found why.
+The count of clock pins over 60 ps and the worst of them did not change in the second round, and their cause has not been read yet. The
+own port-skew check still reads the chain end behind the delay cell of the
+first round at +54.0 ps, while sign-off's port-skew items pass (its figure
+in the first round was +47.6 ps); we have not yet compared how the two
+measure. The floorplan, cell and scan checks pass, and every chain shifts.
+
+What was not run
+----------------
+
+``--only drc,lvs,antenna,routing`` ran on the first round's GDS (drc on 102
+of 507 windows, lvs and routing pass). The views were not written again for
+the second round's database, and power and IR were not measured on either
+round's database except in the whole run below.
