@@ -209,9 +209,19 @@ own folder):
 The slack check passes in every mode and corner. The three slew misses are
 on one net (``_004465_``): an ``SDFHx1`` output (``u_estimator.fill_vector_q[59]``)
 drives the scan input beside it and an inverter 40 um away. The ECO's own
-report after routing shows the same 355 ps on it, so its slew repair saw
-the net and inserted nothing there in either round; we have not found why.
-The count of clock pins over 60 ps and the worst of them did not change in the second round, and their cause has not been read yet. The
+report after routing shows the same 355 ps on it, and its slew repair
+inserted nothing there in either round. The flow bars every ``SDF*`` cell
+from resizing, so the driver could not be sized. A probe on the first
+round's extraction (the same 355.2 ps) gave 311.0 ps at the inverter with
+the driver swapped to ``SDFHx1_ASAP7_75t_SL`` (same outline, no routing),
+213.2 ps with ``SDFHx2_ASAP7_75t_L``, and 430.1 ps with the RVT flop.
+The count of clock pins over 60 ps and the worst of them did not change in
+the second round. A probe at TT on sign-off's extraction listed the same
+six: two on leaves that the first round split off (``clkleaf_split_40`` and
+``clkleaf_split_42``, a ``BUFx16f`` each for 4 registers spread over 71 and
+72 um, since the split gives every far register of a leaf one new buffer
+wherever they lie), and four on one leaf of 12 registers spread over 92 um
+in height (``net19103``, ``u_pilot_unit.ncp_left``). The
 own port-skew check still reads the chain end behind the delay cell of the
 first round at +54.0 ps, while sign-off's port-skew items pass (its figure
 in the first round was +47.6 ps); we have not yet compared how the two

@@ -93,11 +93,18 @@ Open:
   `_004465_`: an `SDFHx1` output (`u_estimator.fill_vector_q[59]`) drives
   the scan input beside it and an inverter 40 um away. The ECO's own report
   shows the same slew after routing, yet its slew repair added nothing on
-  that net in either round, and we have not found why.
+  that net in either round; the flow bars every `SDF*` cell from resizing.
+  A probe on the first round's extraction gave 311.0 ps with the driver
+  swapped to `SDFHx1_ASAP7_75t_SL`, of the same outline, which needs no
+  routing.
 - 6 clock pins exceed the 60 ps clock slew at TT (worst 70.4 ps, at a
   register of `u_estimator.u_window`), the same after the second round as
-  after the first; their cause has not been read yet. The first round took
-  the count from 51 (163.2 ps) to 6.
+  after the first. Two are on leaves that the first round split off
+  (`clkleaf_split_40` and `_42`, a `BUFx16f` each for 4 registers spread
+  over about 71 um), so the split must group the far registers by place;
+  four are on one leaf of 12 registers spread over 92 um in height
+  (`net19103` in `u_pilot_unit`). The first round took the count from 51
+  (163.2 ps) to 6.
 - The own port-skew check reads one chain end (`u_equalizer.ir3[1][17]`,
   the register on a `scan_out` port) at +54.0 ps from the mean at SS,
   against 50, because a delay cell of the first round's useful skew stands
