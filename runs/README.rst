@@ -255,7 +255,7 @@ Runs past placement
      - 0
      - +4.0 worst of SS, TT and FF (functional and shift)
      - 0 on every layer
-     - 0 router violations; drc and lvs not run on this round
+     - 0 router violations; drc, lvs and routing pass
      - not reported (102,020 cells)
 
 The records of the bench and of the first synthesis are "First top-level bench

@@ -230,7 +230,7 @@ measure. The floorplan, cell and scan checks pass, and every chain shifts.
 What was not run
 ----------------
 
-``--only drc,lvs,antenna,routing`` ran on the first round's GDS (drc on 102
-of 507 windows, lvs and routing pass). The views were not written again for
-the second round's database, and power and IR were not measured on either
-round's database except in the whole run below.
+``--only drc,lvs,antenna,routing`` passed on both rounds' GDS (drc on 102
+of 507 windows; 51 and 57 minutes for drc beside the other runs). Power and
+IR were not measured on either round's database except in the whole run
+below.

@@ -32,7 +32,7 @@ met in every mode and corner, and slew and clock slew open (the rows of
 sign-off run (every check, `--record`) on the fifth pass's database, which
 ended SIGNOFF OPEN with 25 checks passed and only slack, clocks and
 electrical open; `runs/signoff.csv` holds its figures. Drc, lvs and routing
-were run on the first ECO round's GDS. Every timing figure rests on the
+pass on the seventh pass's GDS (`--only drc,lvs,antenna,routing`). Every timing figure rests on the
 SRAM's typical-only model and is an estimate. This design is flat, so there
 is no flat timing across levels to script. A dry run of CI (`.ci/run` on a
 clean clone of `4717d73`, empty HOME) passed in 37 minutes; the later
@@ -55,9 +55,9 @@ use, and documents.
 | Layers | M1 to M7 signals, M8 and M9 supply | signal wires on M1 to M7, supplies on M9 | `check_floorplan.py`, seventh pass |
 | Vt mix | SLVT at most 25% of cells | 12.2% SLVT | `check_cells.py`, seventh pass |
 | Static IR drop | under 3% per rail, 3 mW per SRAM | met: VSS 2.59% (18.1 mV), VDD 2.56% (17.9 mV), 54.05 mW on the workload at TT, with the feed points on the crossings of each rail's M9 and M8 straps | `signoff` ir, whole run, fifth pass |
-| Routing | clean | met: no router violation after the second ECO round's router (28 minutes), and routing passes on the first round's database | detailed route, `signoff` routing |
-| LVS | clean | met: lvs passes (the GDS's metal and vias traced to the cells' pins) | `signoff` lvs, first ECO round of the seventh pass |
-| DRC | clean with the kit's deck | met: drc passes on 102 of 507 windows | `signoff` drc, first ECO round of the seventh pass |
+| Routing | clean | met: no router violation after the second ECO round's router (28 minutes), and routing passes | detailed route, `signoff` routing, seventh pass |
+| LVS | clean | met: lvs passes (the GDS's metal and vias traced to the cells' pins) | `signoff` lvs, seventh pass |
+| DRC | clean with the kit's deck | met: drc passes on 102 of 507 windows | `signoff` drc, seventh pass |
 | Electrical | slew, capacitance, fanout limits | not met: 3 pins over the 320 ps slew limit at SS, worst 355.3 ps, all on one net (`_004465_`, from `u_estimator.fill_vector_q[59]`); none at TT and FF | `signoff` electrical, seventh pass |
 | Size | about 50,000 placed cells (bar 100,000) | 102,020 cells on the final database (without filler) | `check_cells.py`, seventh pass |
 | SRAM area | 11,172 um2 | 11,172 um2 (four macros) | floorplan |
@@ -111,8 +111,8 @@ Open:
   ahead of its gate; sign-off's port-skew items pass (+47.6 ps for the same
   register in the first round). The second round keeps such groups out of
   the useful skew, but the first round's cell stays.
-- The views, power and IR drop have not been produced again on the seventh
-  pass's database, and drc, lvs and routing ran on its first ECO round.
+- Power and IR drop have not been measured again on the seventh pass's
+  database.
 - Placed cells: 102,020 on the final database, over the bar of 100,000.
 - The bench runs take 68 s together (whole sign-off run), against the 40 s
   that the test plan aimed at; the overrun run alone needs about 520,000
