@@ -257,6 +257,14 @@ Runs past placement
      - 0 on every layer
      - 0 router violations; drc, lvs and routing pass
      - not reported (102,020 cells)
+   * - whole sign-off run on the second round's final database (Seventh pass: two ECO rounds to a clean route)
+     - sign-off: SIGNOFF OPEN, 26 checks passed, clocks and electrical open
+     - +2.8 (sign-off, extracted, functional mode)
+     - 0
+     - +4.0 worst of SS, TT and FF (functional and shift)
+     - 0 on every layer
+     - 0 router violations; drc and lvs pass
+     - 15,698 um2 of cells (sign-off figure)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

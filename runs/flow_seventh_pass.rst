@@ -234,3 +234,22 @@ What was not run
 of 507 windows; 51 and 57 minutes for drc beside the other runs). Power and
 IR were not measured on either round's database except in the whole run
 below.
+
+Whole sign-off run on the second round's database
+-------------------------------------------------
+
+``signoff run signoff/demod_slice.toml -j 14 --record`` on the final
+database, GDS and netlist of the second round, in 1 h 8 min (23.5 GB
+peak)::
+
+    PASS  slack        36 of 36 items passed, 860 s
+    OPEN  clocks       14 of 16 items passed, 2095 s
+    PASS  ir           2 of 2 items passed, 2997 s
+    PASS  rtl          6 of 6 items passed, 4014 s
+    SIGNOFF OPEN demod_slice (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static IR drop is 2.57% on VDD and 2.60% on VSS at 54.3 mW (fifth pass
+2.56% and 2.59% at 54.05 mW), and cell area 15,698 um2 (15,631). The two
+open checks are the two rows of ``signoff/pending`` with the figures above.
+``runs/signoff.csv`` holds this run's figures (setup +0.0028 ns, hold
++0.0040 ns).

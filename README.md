@@ -25,14 +25,13 @@ Layout and timing figures come from the seventh pass's database (run record
 database (the third pass's placement `c6f5ef0`, the tree and global route
 stages of `082fc40`, detailed route with the route stage of `1ec53b4`),
 then two rounds of the ECO stage with repair and the clean stage, filler and
-GDS, with the scripts of `3c9accb` (14 threads, `FLOW_THREADS=14`). On that
-database `signoff run --only slack,clocks,electrical` gives setup and hold
-met in every mode and corner, and slew and clock slew open (the rows of
-`signoff/pending`). Figures marked "fifth pass" come from the whole
-sign-off run (every check, `--record`) on the fifth pass's database, which
-ended SIGNOFF OPEN with 25 checks passed and only slack, clocks and
-electrical open; `runs/signoff.csv` holds its figures. Drc, lvs and routing
-pass on the seventh pass's GDS (`--only drc,lvs,antenna,routing`). Every timing figure rests on the
+GDS, with the scripts of `3c9accb` (14 threads, `FLOW_THREADS=14`). A whole
+run of `signoff` (every check, `--record`, 1 h 8 min on 14 cores) on that
+database, with the configuration of `281f425`, ended SIGNOFF OPEN with 26
+checks passed and only clocks and electrical open, the rows of
+`signoff/pending`; slack passes in every mode and corner, and drc, lvs, ir,
+power, equiv, rtl, gatesim, bench, coverage and mutants pass.
+`runs/signoff.csv` holds its figures. Every timing figure rests on the
 SRAM's typical-only model and is an estimate. This design is flat, so there
 is no flat timing across levels to script. A dry run of CI (`.ci/run` on a
 clean clone of `4717d73`, empty HOME) passed in 37 minutes; the later
@@ -54,7 +53,7 @@ use, and documents.
 | Outline | 3:1, long edges north and south, 52% starting utilization | 388.80 x 129.60 um die, 51.91% at floorplan; frozen (run record "RTL freeze") | `check_floorplan.py`, seventh pass |
 | Layers | M1 to M7 signals, M8 and M9 supply | signal wires on M1 to M7, supplies on M9 | `check_floorplan.py`, seventh pass |
 | Vt mix | SLVT at most 25% of cells | 12.2% SLVT | `check_cells.py`, seventh pass |
-| Static IR drop | under 3% per rail, 3 mW per SRAM | met: VSS 2.59% (18.1 mV), VDD 2.56% (17.9 mV), 54.05 mW on the workload at TT, with the feed points on the crossings of each rail's M9 and M8 straps | `signoff` ir, whole run, fifth pass |
+| Static IR drop | under 3% per rail, 3 mW per SRAM | met: VSS 2.60% (18.2 mV), VDD 2.57% (18.0 mV), 54.3 mW on the workload at TT, with the feed points on the crossings of each rail's M9 and M8 straps | `signoff` ir, whole run, seventh pass |
 | Routing | clean | met: no router violation after the second ECO round's router (28 minutes), and routing passes | detailed route, `signoff` routing, seventh pass |
 | LVS | clean | met: lvs passes (the GDS's metal and vias traced to the cells' pins) | `signoff` lvs, seventh pass |
 | DRC | clean with the kit's deck | met: drc passes on 102 of 507 windows | `signoff` drc, seventh pass |
@@ -78,17 +77,18 @@ converges, and two ECO rounds on the routed database (leaf moves, slew
 repair, useful skew, setup and hold repair, each followed by routing and a
 clean stage) close setup and hold: on the seventh pass's database the slack
 check passes in every mode and corner. In the whole sign-off run on the
-fifth pass's database every check passed but slack, clocks and electrical
-(routing, drc, lvs, ir, power, equiv, rtl, gatesim, crossings, structure,
-bench, coverage and mutants among them). The floorplan, cell and scan checks
-pass on the seventh pass's database. The hand-off views (`make views`) were
-written from the fifth pass's database.
+seventh pass's database every check passes but clocks and electrical
+(slack, routing, drc, lvs, ir, power, equiv, rtl, gatesim, crossings,
+structure, bench, coverage and mutants among them). The floorplan, cell and scan checks
+pass on the seventh pass's database, and the hand-off views (`make views`:
+GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS and at FF, each corner
+in a session of its own) were written from it.
 
 Open:
 
-- The design is not signed off. No whole sign-off run has been made on the
-  seventh pass's database yet; its runs with `--only` leave electrical and
-  clocks open, each with its figure in `signoff/pending`.
+- The design is not signed off. The whole sign-off run on the seventh
+  pass's database ended SIGNOFF OPEN with electrical and clocks open, each
+  with its figure in `signoff/pending`.
 - 3 pins break the 320 ps slew limit at SS (355.3 ps), all on the net
   `_004465_`: an `SDFHx1` output (`u_estimator.fill_vector_q[59]`) drives
   the scan input beside it and an inverter 40 um away. The ECO's own report
@@ -111,10 +111,9 @@ Open:
   ahead of its gate; sign-off's port-skew items pass (+47.6 ps for the same
   register in the first round). The second round keeps such groups out of
   the useful skew, but the first round's cell stays.
-- Power and IR drop have not been measured again on the seventh pass's
-  database.
 - Placed cells: 102,020 on the final database, over the bar of 100,000.
-- The bench runs take 68 s together (whole sign-off run), against the 40 s
+- The bench runs took 68 s together in the fifth pass's whole sign-off run
+  (198 s in the seventh's, beside the other checks), against the 40 s
   that the test plan aimed at; the overrun run alone needs about 520,000
   cycles before the ring can overflow.
 
