@@ -24,8 +24,9 @@ Layout and timing figures come from the seventh pass's database (run record
 "Seventh pass: two ECO rounds to a clean route"): the fifth pass's routed
 database (the third pass's placement `c6f5ef0`, the tree and global route
 stages of `082fc40`, detailed route with the route stage of `1ec53b4`),
-then two rounds of the ECO stage with repair and the clean stage, filler and
-GDS, with the scripts of `3c9accb` (14 threads, `FLOW_THREADS=14`). A whole
+then two rounds of the ECO stage with repair and the clean stage (the first
+with the stage scripts of `e953303`, the second, filler and GDS with those
+of `3c9accb`; 14 threads, `FLOW_THREADS=14`). A whole
 run of `signoff` (every check, `--record`, 1 h 8 min on 14 cores) on that
 database, with the configuration of `281f425`, ended SIGNOFF OPEN with 26
 checks passed and only clocks and electrical open, the rows of
