@@ -6,14 +6,22 @@
 # are destroyed, and the global and detailed routers route those nets again.
 # Leaf clock buffers far from their registers are moved first
 # (CLOCK_LEAF_UM, 0 to leave them), and gate groups that capture setup
-# misses get a later clock (ECO_SKEW_MARGIN_PS, 0 to leave them). With
-# ECO_REPAIR=0 and no such buffer, the routed database passes on unchanged.
+# misses get a later clock (ECO_SKEW_MARGIN_PS, 0 to leave them). Leaves
+# whose clock pins break a slew at TT are split, and nets that break the
+# slew limit on the extracted parasitics get a buffer (flow/eco_targets.tcl).
+# With ECO_REPAIR=0 and no such buffer, the routed database passes on
+# unchanged.
 
-# Corners
+# Corners; the typical one only where clock leaves are split by their slew
+# at TT (ECO_LEAF_SLEW_PS), the corner of sign-off's clock slew limit
 set slow_libs $::env(SS_LIB_FILES)
 set fast_libs $::env(FF_LIB_FILES)
 set ::env(SS_LIB_FILES) {}
-define_corners slow fast
+set eco_corners {slow fast}
+if {$::env(ECO_LEAF_SLEW_PS) > 0} {
+  lappend eco_corners typical
+}
+define_corners {*}$eco_corners
 source flow/load.tcl
 source flow/route_retry.tcl
 foreach lib $slow_libs {
@@ -21,6 +29,11 @@ foreach lib $slow_libs {
 }
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
+}
+if {"typical" in $eco_corners} {
+  foreach lib $slow_libs {
+    read_liberty -corner typical [string map {_SS_ _TT_} $lib]
+  }
 }
 set dont_use_cells {}
 foreach pattern $::env(DONT_USE_CELLS) {
@@ -38,7 +51,7 @@ set block [ord::get_db_block]
 # Parasitics of the routed wires, extracted in a session of their own
 # (flow/extract.tcl, which keeps the router's patches out of harm's way), read
 # for each corner
-foreach corner {slow fast} {
+foreach corner $eco_corners {
   read_spef -corner $corner $flow_dir/$eco_in.spef
 }
 
@@ -100,6 +113,14 @@ if {$::env(CLOCK_LEAF_UM) > 0} {
   set leaf_cells [relocate_clock_leaves $::env(CLOCK_LEAF_UM) $::env(CLOCK_SPLIT_UM)]
   report_eco_slacks "after the leaf moves"
 }
+# Leaves whose register clock pins break ECO_LEAF_SLEW_PS at TT are split
+# into groups at most ECO_LEAF_SPAN_UM long (flow/eco_targets.tcl).
+if {$::env(ECO_LEAF_SLEW_PS) > 0} {
+  source flow/clock_leaves.tcl
+  source flow/eco_targets.tcl
+  lappend leaf_cells {*}[split_slow_clock_leaves typical $::env(ECO_LEAF_SLEW_PS) $::env(ECO_LEAF_SPAN_UM)]
+  report_eco_slacks "after the leaf splits"
+}
 
 # Slew and capacitance are repaired with scan_en free, so that its own net
 # is judged too. Setup misses into clock-gate groups are met first by a
@@ -112,6 +133,14 @@ if {$::env(CLOCK_LEAF_UM) > 0} {
 if {$::env(ECO_REPAIR)} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+  # repair_design judges slew on its own estimates, so the nets that still
+  # break the limit less the margin on the extracted parasitics get a buffer
+  # beside their driver (ECO_SLEW_BUFFER, none to leave them; the slews of
+  # those nets read here stay those of the old wires until the router).
+  if {$::env(ECO_SLEW_BUFFER) ne "none"} {
+    source flow/eco_targets.tcl
+    buffer_slew_nets $::env(ECO_SLEW_MARGIN_PCT) $::env(ECO_SLEW_BUFFER) $::env(DONT_USE_CELLS)
+  }
   set_case_analysis 0 [get_ports scan_en]
   report_eco_slacks "after design repair"
   if {$::env(ECO_SKEW_MARGIN_PS) > 0} {

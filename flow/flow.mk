@@ -297,9 +297,20 @@ ECO_DRT_RETRIES ?= 2
 # Rounds of routing again the nets that the ECO's router left violations on
 # (flow/eco_clean.tcl)
 ECO_CLEAN_ROUNDS ?= 2
+# Leaves whose register clock pins exceed this slew at TT (ps) are split
+# into groups at most ECO_LEAF_SPAN_UM long (flow/eco_targets.tcl; 0 to
+# leave them). Sign-off's limit is 60 ps; the split nets are timed on their
+# old wires until the router, so the third round splits from 52 ps.
+ECO_LEAF_SLEW_PS ?= 0
+ECO_LEAF_SPAN_UM ?= 30
+# Cell of the buffer that the ECO puts beside the driver of a net that
+# still breaks the slew limit less ECO_SLEW_MARGIN_PCT on the extracted
+# parasitics after repair_design (none to leave them)
+ECO_SLEW_BUFFER ?= none
 export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_SKEW_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_DRT_ITERATION ECO_DRT_RETRIES ECO_DROP_TREE_RULES ECO_CLEAN_ROUNDS
+export ECO_LEAF_SLEW_PS ECO_LEAF_SPAN_UM ECO_SLEW_BUFFER
 .PHONY: eco
-eco: $(FLOW_DIR)/7_eco2_clean.odb
+eco: $(FLOW_DIR)/7_eco3_clean.odb
 
 # One ECO round on a routed stage $(1): its parasitics, the repair and the
 # router ($(2)), then the nets that the router left violations on routed
@@ -308,11 +319,15 @@ eco: $(FLOW_DIR)/7_eco2_clean.odb
 # that its repair was judged on (in the seventh pass, setup +6.0 ps in the
 # repair's timing came out -4.6 ps in sign-off's). $(3) holds the round's
 # own settings: the second keeps port registers' groups out of the useful
-# skew (ECO_SKEW_KEEP_PORTS, flow/useful_skew.tcl).
+# skew (ECO_SKEW_KEEP_PORTS, flow/useful_skew.tcl); the third moves no leaf
+# buffers but splits the leaves that break the clock slew at TT and buffers
+# the nets that break the slew limit on the extracted parasitics, the two
+# misses that the second left (run record "Eighth pass: a third ECO round
+# for the last slew misses").
 define eco_round
 $(FLOW_DIR)/$(2).stamp: $(FLOW_DIR)/$(1).odb $(SDC_INPUTS) flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl \
-    flow/clock_spine.tcl flow/clock_report.tcl flow/useful_skew.tcl flow/route_retry.tcl FORCE
-	$$(call stamp,$$(ECO_REPAIR) $$(CLOCK_LEAF_UM) $$(CLOCK_SPLIT_UM) $$(ECO_SKEW_MARGIN_PS) $$(ECO_SETUP_MARGIN_PS) $$(ECO_SLEW_MARGIN_PCT) $$(CTS_PAD_BUFFERS) $$(ECO_DRT_ITERATION) $$(ECO_DRT_RETRIES) $$(ECO_DROP_TREE_RULES) $(3) $$(HOLD_MARGIN_PS) $$(HOLD_BUFFER_PCT) $$(HOLD_SETUP_GUARD_PS) $$(REPAIR_SETTINGS) $$(DRT_END_ITERATION))
+    flow/eco_targets.tcl flow/clock_spine.tcl flow/clock_report.tcl flow/useful_skew.tcl flow/route_retry.tcl FORCE
+	$$(call stamp,$$(ECO_REPAIR) $$(CLOCK_LEAF_UM) $$(CLOCK_SPLIT_UM) $$(ECO_LEAF_SLEW_PS) $$(ECO_LEAF_SPAN_UM) $$(ECO_SLEW_BUFFER) $$(ECO_SKEW_MARGIN_PS) $$(ECO_SETUP_MARGIN_PS) $$(ECO_SLEW_MARGIN_PCT) $$(CTS_PAD_BUFFERS) $$(ECO_DRT_ITERATION) $$(ECO_DRT_RETRIES) $$(ECO_DROP_TREE_RULES) $(3) $$(HOLD_MARGIN_PS) $$(HOLD_BUFFER_PCT) $$(HOLD_SETUP_GUARD_PS) $$(REPAIR_SETTINGS) $$(DRT_END_ITERATION))
 
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(2).stamp
 	EXTRACT_STAGE=$(1) $$(OPENROAD_TCL) -log $(FLOW_DIR)/logs/$(1)_extract.log flow/extract.tcl
@@ -328,8 +343,9 @@ $(FLOW_DIR)/$(2)_clean.odb: $(FLOW_DIR)/$(2)_clean.stamp
 endef
 $(eval $(call eco_round,7_route,7_eco,ECO_SKEW_KEEP_PORTS=0))
 $(eval $(call eco_round,7_eco_clean,7_eco2,ECO_SKEW_KEEP_PORTS=1))
+$(eval $(call eco_round,7_eco2_clean,7_eco3,ECO_SKEW_KEEP_PORTS=1 CLOCK_LEAF_UM=0 ECO_LEAF_SLEW_PS=52 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L))
 
-$(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/7_eco2_clean.odb flow/load.tcl flow/final.tcl FORCE
+$(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/7_eco3_clean.odb flow/load.tcl flow/final.tcl FORCE
 	$(call stamp,$(FILL_CELLS))
 
 $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/8_final.stamp
