@@ -424,9 +424,15 @@ database that was the equalizer's third stage (``u_equalizer.g_gate[3]``),
 whose paths come from the second stage in column C1 and are SLVT
 throughout; the groups' means after routing spread from 413 to 481 ps at
 SS, against 445 to 467 ps after the tree stage. Hold repair follows both
-changes. The stage runs twice, the second time on the first round's routed
-and extracted database, and there a group that holds a port register keeps
-its clock, so that the port budgets still count from the mean arrival.
+changes. The stage runs three times, each round on the previous round's
+routed and extracted database. From the second round on, a group that
+holds a port register keeps its clock, so that the port budgets still count
+from the mean arrival. The third round moves no leaf buffer; it splits each
+leaf whose register clock pins exceed 52 ps at TT (sign-off's clock slew
+limit there is 60 ps) into groups at most 30 um long, the driver serving
+the first and a buffer of the same cell, fed from the same net, each other
+group, so that every register keeps the same number of buffers to the root
+(``flow/eco_targets.tcl``).
 
 Scan
 ----

@@ -262,7 +262,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.stamp
 # global router like any other change (217 open nets in the fifth pass, when
 # they were spared), so their nets are routed again too. The fifth pass ran
 # with 0, the seventh with 1 in both rounds (run record "Seventh pass: two
-# ECO rounds to a clean route").
+# ECO rounds to a clean route"), the eighth with 1 in the third.
 ECO_REPAIR ?= 1
 # Leaf clock buffers more than CLOCK_LEAF_UM from the median place of their
 # registers move there; registers more than CLOCK_SPLIT_UM from it get a

@@ -265,6 +265,21 @@ Runs past placement
      - 0 on every layer
      - 0 router violations; drc and lvs pass
      - 15,698 um2 of cells (sign-off figure)
-
+   * - third ECO round on the second round's clean database (leaf splits at TT, buffers on two scan flops' nets), filler, GDS and whole sign-off run with the seventh pass's pending rows (Eighth pass: a third ECO round for the last slew misses)
+     - sign-off: SIGNOFF FAIL, 26 checks passed; clocks and electrical failed only on their pending rows, under which nothing failed
+     - +5.6 (sign-off, extracted, functional mode)
+     - 0
+     - +3.5 worst of SS, TT and FF (functional and shift)
+     - 0 on every layer
+     - 0 router violations; drc, lvs and routing pass
+     - 15,700 um2 of cells (sign-off figure)
+   * - the same database, whole sign-off run with those two rows removed (Eighth pass: a third ECO round for the last slew misses)
+     - sign-off: SIGNOFF PASS, 28 checks passed
+     - +5.6 (sign-off, extracted, functional mode)
+     - 0
+     - +3.5 worst of SS, TT and FF (functional and shift)
+     - 0 on every layer
+     - 0 router violations; drc, lvs and routing pass
+     - 15,700 um2 of cells (sign-off figure)
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".
