@@ -30,7 +30,8 @@ of `3c9accb`, the third, filler and GDS with those of `9e7327a`; 14
 threads, `FLOW_THREADS=14`). A whole run of `signoff` (every check,
 `--record`, 63 minutes on 14 cores) on that database, with the
 configuration of `9e7327a` and the pending list of the commit that
-records it, ended SIGNOFF PASS: 28 checks passed, and frozen, antenna
+records it (the own rows `placed_cells` and `bench_time`, which the
+command does not judge, were added after the run), ended SIGNOFF PASS: 28 checks passed, and frozen, antenna
 (the kit has no antenna rules), rebuilt, levels, faults and record were not
 applicable.
 `runs/signoff.csv` holds its figures. Every timing figure rests on the
@@ -97,11 +98,12 @@ Open:
   arrival of `clk` at SS is 446.9 ps, the own check's mean latency 299.5
   ps), and the difference is not traced yet. The row `port_skew` in
   `signoff/pending` holds it.
-- Placed cells: 102,030 on the final database, over the bar of 100,000.
+- Placed cells: 102,030 on the final database, over the bar of 100,000
+  (row `placed_cells`).
 - The bench runs took 93 s together in the eighth pass's whole sign-off
   run, beside the other checks (68 s in the fifth pass's), against the 40 s
   that the test plan aimed at; the overrun run alone needs about 520,000
-  cycles before the ring can overflow.
+  cycles before the ring can overflow (row `bench_time`).
 - Slew margins are thin: 299.4 ps at FF against 320 on a clock gate's
   enable, and hold +3.5 ps at FF.
 - Function: the NCP soft demapper gives zero LLRs for clean cells when
