@@ -37,9 +37,8 @@ applicable.
 `runs/signoff.csv` holds its figures. Every timing figure rests on the
 SRAM's typical-only model and is an estimate. This design is flat, so there
 is no flat timing across levels to script. A dry run of CI (`.ci/run` on a
-clean clone of `76878cb`, empty HOME) passed in 32 minutes; the later
-commits change the ECO stage, its settings and the final stage, which CI's
-stages do not use, and documents.
+clean clone of `ce2cd6d`, empty HOME) passed in 32 minutes; the later
+commits change only the pending list's own rows and documents.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
