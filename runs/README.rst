@@ -281,5 +281,14 @@ Runs past placement
      - 0 on every layer
      - 0 router violations; drc, lvs and routing pass
      - 15,700 um2 of cells (sign-off figure)
+   * - ``make signoff`` on a clean clone of ``4b2ec2c`` on a new machine, 14 threads (Rebuild on a new machine)
+     - views; stopped at the own port-skew check before the whole sign-off run
+     - +5.6 (third ECO round's own timing, extracted)
+     - 0
+     - +15.2 slow, +10.0 fast (third ECO round's own timing)
+     - not read
+     - not read; the clean stages passed
+     - 102,030 cells (check_cells.py)
+
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

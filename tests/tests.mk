@@ -19,8 +19,16 @@ scan: $(FLOW_DIR)/4_place.odb
 	tests/scan/run.sh
 
 # Port registers against the mean clock arrival, on the routed database
-check-port-skew: $(FLOW_DIR)/8_final.odb
-	CHECK_DB=$(FLOW_DIR)/8_final.odb $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_port_skew.tcl
+# (its SPEF from flow/extract.tcl), one corner a session
+$(FLOW_DIR)/8_final.spef: $(FLOW_DIR)/8_final.odb flow/extract.tcl
+	EXTRACT_STAGE=8_final $(OPENROAD_TCL) -log $(FLOW_DIR)/logs/8_final_extract.log flow/extract.tcl
+	@test -s $@
+
+check-port-skew: $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef
+	CHECK_DB=$(FLOW_DIR)/8_final.odb CHECK_SPEF=$(FLOW_DIR)/8_final.spef CHECK_CORNER=slow \
+	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_port_skew.tcl
+	CHECK_DB=$(FLOW_DIR)/8_final.odb CHECK_SPEF=$(FLOW_DIR)/8_final.spef CHECK_CORNER=fast \
+	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_port_skew.tcl
 
 # The chains as the tree stage reordered them
 scan-final: $(FLOW_DIR)/8_final.odb

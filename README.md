@@ -40,12 +40,19 @@ is no flat timing across levels to script. A dry run of CI (`.ci/run` on a
 clean clone of `ce2cd6d`, empty HOME) passed in 32 minutes; the later
 commits change only the pending list's own rows and documents.
 
+On a new machine, `make signoff` on a clean clone of `4b2ec2c` (14 threads)
+rebuilt the whole flow in 3 h 45 min, through the three ECO rounds, filler,
+GDS and views, with the same figures stage by stage (run record "Rebuild on
+a new machine"). It stopped at the own port-skew check of that commit, so
+no whole sign-off run was made on the rebuilt database; the check has since
+been corrected and passes on it.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, OCV, 30 ps setup uncertainty | met: WNS +5.6 ps at SS (functional mode) | `signoff` slack, eighth pass |
 | Register file read path (`window_read`) | closes in one cycle, no exception | met: +297.8 ps at SS in the third ECO round's timing on the extracted wires (worst a lane input register of `u_estimator.gen_lane[1]`) | ECO stage report, eighth pass |
 | Hold at SS and FF | met | met: worst +3.5 ps over SS, TT and FF (at FF), both modes | `signoff` slack, eighth pass |
-| Port registers | within 50 ps of the mean clock arrival at SS and FF | met in sign-off's port-skew items (worst +47.2 ps at SS, `u_equalizer.ir3[1][17]`); the own check reads that chain end (on `scan_out`) at +54.0 ps SS, the rest within +32.6 ps SS and +29.7 ps FF; `cfg_clk` -0.4 and +3.1 ps | `signoff` clocks and `check_port_skew.tcl`, eighth pass |
+| Port registers | within 50 ps of the mean clock arrival at SS and FF | met: worst +47.2 ps at SS (`u_equalizer.ir3[1][17]`, a `scan_out` chain end) and -30.7 ps at FF; sign-off's clocks check and the own check (one corner a session, on the SPEF) agree | `signoff` clocks, eighth pass; `check_port_skew.tcl` on the rebuilt database (run record "Rebuild on a new machine") |
 | Clock slew | sharp edges | met: no clock pin over 60 ps at TT, worst 49.2 ps (`u_reg_bank.table_profiles_reg/CLK`) | `signoff` clocks, eighth pass |
 | Register-port clock | 250 MHz, asynchronous, 120 ps | constrained; crossings pass with four listed schemes | `signoff` crossings, eighth pass |
 | Modes | functional, scan shift at 100 MHz | sdc, constrained and exceptions pass | `signoff`, eighth pass |
@@ -89,14 +96,6 @@ own) were written from it.
 
 Open:
 
-- The own port-skew check reads one chain end (`u_equalizer.ir3[1][17]`,
-  the register on a `scan_out` port) at +54.0 ps from the mean at SS,
-  against 50, because a delay cell of the first round's useful skew stands
-  ahead of its gate; sign-off's port-skew items pass with the same register
-  at +47.2 ps. The two measure from different means (sign-off's mean
-  arrival of `clk` at SS is 446.9 ps, the own check's mean latency 299.5
-  ps), and the difference is not traced yet. The row `port_skew` in
-  `signoff/pending` holds it.
 - Placed cells: 102,030 on the final database, over the bar of 100,000
   (row `placed_cells`).
 - The bench runs took 93 s together in the eighth pass's whole sign-off
