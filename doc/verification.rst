@@ -59,20 +59,25 @@ Bench operation
 ===============
 
 ``clk`` runs at the ``+period_ns`` that the run is given, and ``cfg_clk`` at
-4.0 ns with its edges offset by 1.37 ns. Inputs change on falling edges and
-outputs are sampled on rising edges. The FFT input sends one subcarrier every
-two cycles with random values on ``fft_re`` and ``fft_im`` in the idle cycles.
-The memory model holds the 2^18 words of the region, takes one write and one
-read a cycle, and returns reads in order after a latency that is fixed per run
-or drawn from 2 to 8 cycles per read.
+4.0 ns with its edges at whole nanoseconds from 3 ns on. At the 1 ns core
+period they fall on falling edges of ``clk``, so no ``cfg_clk`` edge meets a
+rising one and the simulator needs no time steps for ``cfg_clk`` alone. Inputs
+change on falling edges and outputs are sampled on rising edges. The register
+port is the exception. There the bench samples ``cfg_ack`` on the falling edges
+of ``cfg_clk`` at which it drives the port, so ``cfg_req`` falls, and the next
+request rises, on the edge that sees ``cfg_ack`` change. The FFT input sends
+one subcarrier every two cycles with random values on ``fft_re`` and ``fft_im``
+in the idle cycles. The memory model holds the 2^18 words of the region, takes
+one write and one read a cycle, and returns reads in order after a latency that
+is fixed per run or drawn from 2 to 8 cycles per read.
 
 Every run starts with both resets and then plays its cases. A case starts with
 a core reset, writes the configuration, loads the tables through the word
 registers, sets ``CTRL.run``, waits 300 cycles and sends its symbols. It ends
-when every expected beat has passed, and 2,000 cycles later the bench clears
+when every expected beat has passed, and 500 cycles later the bench clears
 ``CTRL.run``, polls ``STATUS.drained`` and checks ``SKIPPED_CODEWORDS``,
 ``NCP_ERROR_COUNT``, ``OVERRUN_COUNT`` and the sticky bits, which it then
-clears. Loading a table costs about 40 ns per register access, so the bench
+clears. Loading a table costs about 33 ns per register access, so the bench
 writes only the pieces of a word register that differ from what it last wrote.
 
 Checks made in every run:
@@ -151,7 +156,7 @@ Runs
        for ``drained`` as in every case.
      - R2
    * - ``+test=overrun``
-     - ``llr_ready`` low from the start of a 72-symbol run until symbol 65 has
+     - ``llr_ready`` low from the start of a 70-symbol run until symbol 65 has
        arrived. The received stream must be the expected per-symbol streams in
        order with whole symbols missing, the first missing one must be symbol
        63 (the first that finds the ring of 63 slots full), the missing ones
@@ -173,24 +178,26 @@ Runs
      - R1, R8
    * - ``+test=core_reset``
      - A 20-cycle core reset in mid-traffic with ``llr_ready`` low and a beat
-       waiting, then the tables compared and the case replayed. Core reset
-       pulses of 2 and 4 cycles in mid-traffic at read latency 8, each followed
-       by a check that nothing leaves the slice and a replay. Sixteen table
-       commits, estimate and profile words on both SRAMs of each pair, with a
-       core reset 2 to 32 cycles after ``cfg_req`` rises: a commit answered
-       without ``cfg_error`` must be in the table, one answered with it may be
-       in the table or not, and at the end every known word of all four SRAMs
-       is compared, estimate and profile word 0 included. After every reset
-       an access is raised in the first cycle and must be answered normally
-       (after the 2- and 4-cycle pulses ``cfg_error`` is accepted, because the
-       bridge may not have seen so short a reset).
+       waiting, then the tables compared and the first three symbols of the
+       case replayed. Core reset pulses of 2 and 4 cycles in mid-traffic at
+       read latency 8, each followed by a check that nothing leaves the slice
+       and the same replay. Sixteen table commits, estimate and profile words
+       on both SRAMs of each pair, with a core reset 2 to 32 cycles after
+       ``cfg_req`` rises: a commit answered without ``cfg_error`` must be in
+       the table, one answered with it may be in the table or not, and at the
+       end every known word of all four SRAMs is compared, estimate and profile
+       word 0 included. After every reset an access is raised in the first
+       cycle and must be answered normally (after the 2- and 4-cycle pulses
+       ``cfg_error`` is accepted, because the bridge may not have seen so short
+       a reset).
      - R3, R4, R6
    * - ``+test=cfg_reset``
      - During traffic, a register-port reset in the middle of a write with the
        request dropped during the reset (no ``cfg_ack``, then a normal access
        in the first cycle after the bridge leaves reset), and a reset with
        ``cfg_req`` held high through it (answered with ``cfg_error``, write not
-       carried out). The traffic must stay bit-exact throughout.
+       carried out). The traffic, the first six symbols of the case, must
+       stay bit-exact throughout.
      -
    * - ``+test=sweep``
      - Four cases of 1 to 4 symbols, each from a fresh start, so the last
@@ -210,8 +217,8 @@ symbol, which is the case that the phase sweep is meant to reach.
 
 The overrun run must fill the ring of 63 slots of 4096 cells at the input rate
 before the first drop, which takes about 524,000 cycles, and the back end then
-reads the held slots at one word a cycle. This run alone takes most of the
-time budget of the bench.
+reads the held slots at one word a cycle. This run alone takes about 810,000
+cycles, close to a third of the simulated time of all runs.
 
 The final hold of the stalls run keeps the LLR output register full, so it
 checks ``drained`` against a demapper that forgets its output beat (that

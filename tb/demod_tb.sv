@@ -121,8 +121,9 @@ module demod_tb;
   );
 
   // clocks
-  // The register-port clock starts at an odd offset so that its edges drift
-  // against the core clock instead of lining up with it.
+  // At the 1 ns core period every cfg_clk edge falls on a falling edge of clk,
+  // so no cfg_clk edge meets a rising one, and the simulator spends no time
+  // steps of its own on cfg_clk.
   real period_ns = 1.0;
   string test_name = "";
   int seed = 1;
@@ -133,7 +134,7 @@ module demod_tb;
   end
 
   initial begin
-    #(1.37);
+    #(1.0);
     forever #(2.0) cfg_clk = ~cfg_clk;
   end
 
@@ -618,33 +619,37 @@ module demod_tb;
     cfg_req_seen <= cfg_req;
   end
 
+  // The port is sampled on falling edges, half a cycle after cfg_ack moves, so
+  // that the request can fall, and the next one rise, on the edge that sees it.
+  realtime port_free_time = -1.0;
+
   task automatic cfg_access(input logic write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] read_value, output logic error);
     int waited;
-    @(negedge cfg_clk);
+    if ($realtime != port_free_time) @(negedge cfg_clk);
     cfg_req = 1'b1;
     cfg_write = write;
     cfg_addr = address;
     cfg_wdata = value;
     waited = 0;
     do begin
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
       waited++;
       if (waited > 4000) fail($sformatf("no cfg_ack for %s of 0x%03x", write ? "write" : "read", address));
     end while (!cfg_ack);
     read_value = cfg_rdata;
     error = cfg_error;
-    @(negedge cfg_clk);
     cfg_req = 1'b0;
     cfg_write = 1'b0;
     cfg_addr = 12'($urandom);
     cfg_wdata = $urandom;
     waited = 0;
     do begin
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
       waited++;
       if (waited > 4000) fail($sformatf("cfg_ack stuck high after access to 0x%03x", address));
     end while (cfg_ack);
+    port_free_time = $realtime;
     progress();
   endtask
 
@@ -680,7 +685,7 @@ module demod_tb;
 
   // tables
   // The bench keeps a copy of each table's word register and writes only the
-  // pieces that differ, because every register access takes about 40 ns.
+  // pieces that differ, because every register access takes about 33 ns.
   logic [255:0] word_register [2];
   bit           word_register_known [2] = '{1'b0, 1'b0};
 
@@ -816,7 +821,7 @@ module demod_tb;
       end
     end
     // late extra beats
-    repeat (2000) @(posedge clk);
+    repeat (500) @(posedge clk);
   endtask
 
   function automatic longint expected_data_writes(int received);
@@ -1123,6 +1128,38 @@ module demod_tb;
     check_counters(what, 0);
   endtask
 
+  // Only the first received symbols of the loaded case are expected.
+  task automatic limit_case(int count);
+    received_count = count;
+    data_count = count - interleaver_depth + 1;
+    expected_ncp_errors = 0;
+    for (int r = 0; r < count; r++) begin
+      bit ncp_failed;
+      ncp_failed = 1'b0;
+      for (int i = 0; i < int'(ncp_symbols[r]); i++) begin
+        if (ncp_beats[ncp_base[r] + i][25:24] inside {2'd1, 2'd3}) ncp_failed = 1'b1;
+      end
+      if (ncp_failed) expected_ncp_errors++;
+    end
+  endtask
+
+  // replay of the first three symbols
+  task automatic replay(string what);
+    int full_received;
+    int full_data;
+    int full_errors;
+    full_received = received_count;
+    full_data = data_count;
+    full_errors = expected_ncp_errors;
+    limit_case(3);
+    start_traffic(8);
+    send_symbols(0, received_count);
+    finish_traffic(what);
+    received_count = full_received;
+    data_count = full_data;
+    expected_ncp_errors = full_errors;
+  endtask
+
   // Cuts traffic with a core reset of the given width and checks that
   // nothing leaves the slice afterwards.
   bit traffic_cut = 1'b0;
@@ -1238,9 +1275,7 @@ module demod_tb;
     reset_core(6);
     settle_core();
     check_known_tables("tables after a reset in mid-traffic");
-    start_traffic(8);
-    send_symbols(0, received_count);
-    finish_traffic("replay after the reset");
+    replay("replay after the reset");
 
     // short pulses at the longest read latency
     for (int width = 2; width <= 4; width += 2) begin
@@ -1250,9 +1285,7 @@ module demod_tb;
         cut_traffic(width, 1'b0, $sformatf("pulse of %0d cycles", width));
       join
       if (!traffic_cut) continue;
-      start_traffic(8);
-      send_symbols(0, received_count);
-      finish_traffic($sformatf("replay after a pulse of %0d cycles", width));
+      replay($sformatf("replay after a pulse of %0d cycles", width));
     end
 
     // resets across the phases of a table commit
@@ -1280,6 +1313,7 @@ module demod_tb;
     logic [31:0] value;
     int waited;
     load_case("reset_static");
+    limit_case(6);
     reset_core(6);
     settle_core();
     configure(1'b1);

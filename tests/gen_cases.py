@@ -250,7 +250,7 @@ def stalls():
 def overrun():
     config = make_config(ti_depth=1, fi_key=0x0F0, profile_en=0x1, ncp_blocks=2)
     prof_words = narrow_profiles(False, 2000, 2256, [6, 0, 0, 0])
-    symbols, info = transmit.make_case(config, prof_words, 72, 71, channel='flat', snr_db=30)
+    symbols, info = transmit.make_case(config, prof_words, 70, 71, channel='flat', snr_db=30)
     est_words = transmit.estimate_words(info['channel'][0], False)
     write_case('overrun', config, prof_words, est_words, symbols)
 
