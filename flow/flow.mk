@@ -196,7 +196,8 @@ SRAM_CLOCK_LEAD_PS ?= 60
 # Largest sink count of a clock gate before it is cloned (0: none)
 GATE_CLONE_SINKS ?= 24
 # Flops per window of a scan chain reordered by the clock tree (0: none),
-# and the order within a window: arrival or tree (flow/scan_restitch.tcl)
+# and the order within a window: arrival or tree; group deals the clk chains
+# out again by the tree's leaf groups (flow/scan_restitch.tcl)
 SCAN_WINDOW ?= 32
 SCAN_ORDER  ?= tree
 CTS_SETTINGS   = $(CTS_BUFFERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) \
