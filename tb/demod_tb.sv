@@ -924,8 +924,9 @@ module demod_tb;
       begin
         wait (fft_symbols_sent == 4);
         repeat (1500) @(negedge clk);
+        // three symbol periods, one subcarrier every two cycles
         ready_mode = ReadyLow;
-        repeat (3 * symbol_size) @(negedge clk);
+        repeat (3 * 2 * symbol_size) @(negedge clk);
         ready_mode = ReadyRandom;
       end
     join
