@@ -289,6 +289,30 @@ Runs past placement
      - not read
      - not read; the clean stages passed
      - 102,030 cells (check_cells.py)
+   * - ``make signoff`` on a clean clone of ``57fee1d`` on a second new machine, 14 threads, with the whole sign-off run (Rebuild on a new machine)
+     - sign-off: SIGNOFF PASS, 29 checks passed
+     - +5.6 (sign-off, extracted, functional mode)
+     - 0
+     - +3.5 worst of SS, TT and FF (functional and shift)
+     - none
+     - 0 router violations; drc, lvs and routing pass
+     - 15,700 um2 of cells (sign-off figure), 102,030 cells
+   * - tree stage of the rebuilt placement with ``SCAN_ORDER=group``, 4 threads (Scan chains by leaf group)
+     - tree stage
+     - -43.9
+     - -381.2
+     - +9.7 slow, +10.0 fast
+     - not run
+     - not run
+     - 98,454 cells (stage count, without taps)
+   * - global route of that tree stage, with repair (Scan chains by leaf group)
+     - global route
+     - -55.9
+     - -682.1
+     - +13.4 slow, +10.0 fast
+     - none
+     - not run
+     - 99,138 cells (without taps and filler)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

@@ -75,5 +75,38 @@ ps at SS, worst port register +47.2 ps). On the clock tree database
 seen to fail on a bad input: ``tests/port_skew/late_register.tcl`` clocks
 ``u_pilot_unit.port_valid_reg`` through four ``HB4xp67`` cells on a copy of
 the tree database, and the check failed with it at +233.3 ps (SS) and
-+122.1 ps (FF). The branch that fails on a routed database without a SPEF
-was not run.
++122.1 ps (FF). On the second rebuild's final database, run without
+``CHECK_SPEF``, it failed as it should: "the database is routed and no SPEF
+of it was given".
+
+Second rebuild and the whole sign-off run
+-----------------------------------------
+
+The machine was replaced again. ``make signoff`` ran on a clean clone of
+``57fee1d`` with ``FLOW_THREADS=14 SIGNOFF_CORES=14`` and an empty build
+folder, from 17:35 to 22:31 (4 h 56 min). For part of that time the tree and
+global route stages of run record "Scan chains by leaf group" (4 threads), a
+bench change and its ``make test`` (4 jobs) ran beside it, so detailed route
+took 104 minutes and the first ECO round with its clean stage 54.
+
+Every stage gave the figures of the first rebuild. The own checks passed on
+the final database: the floorplan check with 0 misses, the cell check
+(102,030 cells, 12.2% SLVT, 91.3% of ``clk`` flops gated), the port-skew
+check at SS (+47.2 ps, mean 446.9 ps) and FF (-30.7 ps, mean 273.1 ps), the
+scan shift simulation of all 16 chains and the four-state run. The whole
+sign-off run then ended::
+
+   PASS  slack        36 of 36 items passed, 308 s
+   PASS  clocks       16 of 16 items passed, 657 s
+   PASS  ir           2 of 2 items passed, 1142 s
+   PASS  drc          3 of 3 items passed, 1425 s
+   PASS  routing      6 of 6 items passed, 1480 s
+   PASS  gatesim      22 of 22 items passed, 2160 s
+   SIGNOFF PASS demod_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``runs/signoff.csv`` (the eighth pass's run) to
+the rounding of that file: setup +5.6 ps at SS, hold +3.5 ps at FF, port
+skew 47.2 ps, clock slew 49.2 ps, IR drop 2.60%, 54.3 mW, 15,699.6 um2 of
+cells, 102,030 placed cells. The ``record`` check, not applicable in the
+eighth pass's run, passed here. The bench in this run is that of
+``57fee1d``, whose runs took 69 s beside the other checks.

@@ -36,16 +36,19 @@ command does not judge, were added after the run), ended SIGNOFF PASS: 28 checks
 applicable.
 `runs/signoff.csv` holds its figures. Every timing figure rests on the
 SRAM's typical-only model and is an estimate. This design is flat, so there
-is no flat timing across levels to script. A dry run of CI (`.ci/run` on a
-clean clone of `ce2cd6d`, empty HOME) passed in 32 minutes; the later
-commits change only the pending list's own rows and documents.
+is no flat timing across levels to script. CI passed on `57fee1d` in 22
+minutes. On a clean clone of `47fe43b` with an empty HOME, `make test`
+passed in 11 minutes (four jobs, beside the flow run); the inputs of
+`make ci-flow` have not changed since `57fee1d`.
 
-On a new machine, `make signoff` on a clean clone of `4b2ec2c` (14 threads)
-rebuilt the whole flow in 3 h 45 min, through the three ECO rounds, filler,
-GDS and views, with the same figures stage by stage (run record "Rebuild on
-a new machine"). It stopped at the own port-skew check of that commit, so
-no whole sign-off run was made on the rebuilt database; the check has since
-been corrected and passes on it.
+On a second new machine, `make signoff` on a clean clone of `57fee1d`
+(14 threads, 4 h 56 min with other runs beside it) rebuilt the whole flow
+from an empty build folder, passed the own checks on the final database and
+ended SIGNOFF PASS (29 checks), with every figure equal to the eighth pass's
+(run record "Rebuild on a new machine"). The figures in the table therefore
+come from both runs. The later commits change the bench, the tree stage's
+scan reordering (a new option, off by default, with the default order
+writing a byte-identical tree stage database) and documents.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -87,7 +90,8 @@ repair, useful skew, setup and hold repair, and in the third round leaf
 splits by slew at TT and buffers on the slow nets of scan flops, each round
 followed by routing and a clean stage) close timing, slew and clock slew.
 The design is signed off: the whole sign-off run on the eighth pass's
-database ended SIGNOFF PASS (slack, clocks, electrical, routing, drc, lvs,
+database, and again on the database that `make signoff` rebuilt from a clean
+clone on a new machine, ended SIGNOFF PASS (slack, clocks, electrical, routing, drc, lvs,
 ir, power, equiv, rtl, gatesim, crossings, structure, bench, coverage and
 mutants among its 28 checks). The floorplan, cell and scan checks pass on the eighth
 pass's database, and the hand-off views (`make views`: GDS, LEF, netlist,
@@ -97,11 +101,20 @@ own) were written from it.
 Open:
 
 - Placed cells: 102,030 on the final database, over the bar of 100,000
-  (row `placed_cells`).
-- The bench runs took 93 s together in the eighth pass's whole sign-off
-  run, beside the other checks (68 s in the fifth pass's), against the 40 s
-  that the test plan aimed at; the overrun run alone needs about 520,000
-  cycles before the ring can overflow (row `bench_time`).
+  (row `placed_cells`). Most of the excess is hold delay cells on scan shift
+  hops between leaf groups of the tree. Chains dealt out by leaf group
+  (`SCAN_ORDER=group`) cut the tree stage's hold cells from 4,224 to 1,874
+  and left 99,138 cells at global route with no overflow and better setup
+  than the default order; that order has not been routed or signed off, so
+  it stays off by default (run record "Scan chains by leaf group").
+- The bench of `47fe43b` (register accesses that sample `cfg_ack` on the
+  falling edges where the bench drives the port, shorter replays, and the
+  stalls run's hold of three symbol periods that the verification plan
+  gives) took 36.6 s together in `make test` (four jobs, beside a flow run),
+  under the 40 s aim, with the same coverage and mutant figures as before
+  (99.2% of lines, 98.0% of branches, 28 of 30 and 17 of 20). The whole
+  sign-off run on the rebuilt database used the earlier bench, so `gatesim`
+  has not run with this one.
 - Slew margins are thin: 299.4 ps at FF against 320 on a clock gate's
   enable, and hold +3.5 ps at FF.
 - Function: the NCP soft demapper gives zero LLRs for clean cells when
@@ -124,7 +137,7 @@ KLayout and Python 3 with NumPy.
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement and stitching under `build/flow/` |
 | `make ci-flow` | placement, then the early sign-off, the floorplan and cell checks, the scan shift simulation and the four-state run |
-| `make cts grt route eco final gds` | the clock tree, global route with repair, detailed route, three ECO rounds on the routed database (each: extraction, repair, routing, and the router's violating nets routed again; the third also splits the leaves whose clock pins break 52 ps at TT and buffers the slow nets of scan flops), filler and the GDS; `ECO_REPAIR=0 CLOCK_LEAF_UM=0` leaves the routed database as it is in the first two rounds |
+| `make cts grt route eco final gds` | the clock tree, global route with repair, detailed route, three ECO rounds on the routed database (each: extraction, repair, routing, and the router's violating nets routed again; the third also splits the leaves whose clock pins break 52 ps at TT and buffers the slow nets of scan flops), filler and the GDS; `ECO_REPAIR=0 CLOCK_LEAF_UM=0` leaves the routed database as it is in the first two rounds; `SCAN_ORDER=group` deals the scan chains out by the tree's leaf groups |
 | `make views` | the hand-off views under `build/views/`: GDS, LEF, netlist, SPEF, SDC by mode, Liberty at SS and at FF |
 | `make signoff` | everything to GDS and the views, the own checks on the routed database, and every check of `signoff` |
 | `make units` | the unit benches |
@@ -140,7 +153,7 @@ CI runs `.ci/run`, which calls `make test` and `make ci-flow`.
 | `tb/`, `tests/` | top-level bench, generated cases, unit benches, four-state run |
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
 | `flow/` | OpenROAD Tcl stages and OpenDB scripts, `flow.mk` |
-| `scripts/` | own checks of the placed design |
+| `scripts/` | own checks of the placed and routed design, and the count of scan hops by shared clock path |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface description, design review, verification plan |
 | `runs/` | run table and records |
