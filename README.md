@@ -38,8 +38,8 @@ applicable.
 SRAM's typical-only model and is an estimate. This design is flat, so there
 is no flat timing across levels to script. CI passed on `57fee1d` in 22
 minutes. On a clean clone of `47fe43b` with an empty HOME, `make test`
-passed in 11 minutes (four jobs, beside the flow run); the inputs of
-`make ci-flow` have not changed since `57fee1d`.
+passed in 11 minutes (four jobs, beside the flow run), and `make ci-flow`
+on a clean clone of `e88bab9` in 18 minutes (beside a gate simulation).
 
 On a second new machine, `make signoff` on a clean clone of `57fee1d`
 (14 threads, 4 h 56 min with other runs beside it) rebuilt the whole flow
@@ -113,8 +113,9 @@ Open:
   gives) took 36.6 s together in `make test` (four jobs, beside a flow run),
   under the 40 s aim, with the same coverage and mutant figures as before
   (99.2% of lines, 98.0% of branches, 28 of 30 and 17 of 20). The whole
-  sign-off run on the rebuilt database used the earlier bench, so `gatesim`
-  has not run with this one.
+  sign-off run on the rebuilt database used the earlier bench; `signoff run
+  --only gatesim` with this one then passed 22 of 22 on the synthesized and
+  the rebuilt final netlists.
 - Slew margins are thin: 299.4 ps at FF against 320 on a clock gate's
   enable, and hold +3.5 ps at FF.
 - Function: the NCP soft demapper gives zero LLRs for clean cells when
