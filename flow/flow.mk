@@ -197,9 +197,12 @@ SRAM_CLOCK_LEAD_PS ?= 60
 GATE_CLONE_SINKS ?= 24
 # Flops per window of a scan chain reordered by the clock tree (0: none),
 # and the order within a window: arrival or tree; group deals the clk chains
-# out again by the tree's leaf groups (flow/scan_restitch.tcl)
+# out again by the tree's leaf groups (flow/scan_restitch.tcl). On the
+# rebuilt placement group cut the tree stage's hold buffers from 4,224 to
+# 1,874 and left 99,138 cells at global route against 101,484 with tree
+# (run record "Scan chains by leaf group").
 SCAN_WINDOW ?= 32
-SCAN_ORDER  ?= tree
+SCAN_ORDER  ?= group
 CTS_SETTINGS   = $(CTS_BUFFERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PCT) $(HOLD_SETUP_GUARD_PS) \
                  $(CLOCK_SPINE) $(CTS_PAD_BUFFERS) $(SRAM_CLOCK_LEAD_PS) $(GATE_CLONE_SINKS) $(SCAN_WINDOW) $(SCAN_ORDER) $(REPAIR_SETTINGS)
 # Global-route capacity held back per layer; M2 carries the cells' pin access.
