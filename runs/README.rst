@@ -313,6 +313,22 @@ Runs past placement
      - none
      - not run
      - 99,138 cells (without taps and filler)
+   * - ``make signoff`` on a clean clone of ``ef3aaaa`` (``SCAN_ORDER=group`` by default), 14 threads, from the tree stage of "Scan chains by leaf group" (Ninth pass: scan chains by leaf group, routed and signed off)
+     - views and own checks (all pass)
+     - +7.9 (third ECO round's own timing, extracted)
+     - 0
+     - +18.0 slow, +10.0 fast (third ECO round's own timing)
+     - none
+     - 0 router violations; the clean stages found none
+     - 99,768 cells (check_cells.py)
+   * - whole sign-off run with ``--record`` on that database (Ninth pass: scan chains by leaf group, routed and signed off)
+     - sign-off: SIGNOFF PASS, 28 checks passed
+     - +7.9 (sign-off, extracted, functional mode)
+     - 0
+     - +7.3 worst of SS, TT and FF (functional and shift)
+     - none
+     - 0 router violations; drc, lvs and routing pass
+     - 15,469 um2 of cells (sign-off figure), 99,768 cells
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

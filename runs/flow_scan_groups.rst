@@ -154,3 +154,8 @@ Not run
 Detailed routing, the ECO rounds and sign-off were not run with the grouped
 chains. ``group`` stays off by default until a whole pass with it has been
 signed off.
+
+Run record "Ninth pass: scan chains by leaf group, routed and signed off"
+then took these stages through detailed route, the ECO rounds and a whole
+sign-off run (99,768 cells, SIGNOFF PASS), and ``group`` became the
+default.
