@@ -329,6 +329,14 @@ Runs past placement
      - none
      - 0 router violations; drc, lvs and routing pass
      - 15,469 um2 of cells (sign-off figure), 99,768 cells
+   * - the same run without ``--record`` (Ninth pass: scan chains by leaf group, routed and signed off)
+     - sign-off: SIGNOFF PASS, 29 checks passed (record passes)
+     - +7.9 (sign-off, extracted, functional mode)
+     - 0
+     - +7.3 worst of SS, TT and FF (functional and shift)
+     - none
+     - 0 router violations; drc, lvs and routing pass
+     - 15,469 um2 of cells (sign-off figure), 99,768 cells
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

@@ -192,6 +192,20 @@ moved by 1.5% and the slacks by more than the file's rounding. The drc
 check ran the deck on 102 of the die's 507 windows, as in every earlier
 run.
 
+The same command without ``--record``, on the same database, from 03:31 to
+04:13 (42 minutes, with a CI dry run of ``a6bb2f7`` beside it), compared
+the figures with that file::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS demod_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the first run's. The bench runs took 44.4 s there
+(``rtl_simulation_s``, beside the CI run's bench), against 34.0 s in the
+first run; the bench check passed with a note that over 40 s makes
+gatesim and mutants slow. Both runs read the pending list of ``ef3aaaa``,
+whose one row is the project's own and is not judged; ``a6bb2f7`` removes
+it.
+
 What was not run and what stays open
 ------------------------------------
 

@@ -33,7 +33,9 @@ three ECO rounds, filler, GDS, views and the own checks (3 h 19 min). A
 whole run of `signoff` (every check, `--record`, 40 minutes on 14 cores) on
 that database ended SIGNOFF PASS: 28 checks passed, and frozen, antenna
 (the kit has no antenna rules), rebuilt, levels, faults and record were not
-applicable. `runs/signoff.csv` holds its figures. Every timing figure rests
+applicable. `runs/signoff.csv` holds its figures. The same run without
+`--record` (42 minutes) then ended SIGNOFF PASS with 29 checks, the record
+check passing against that file. Every timing figure rests
 on the SRAM's typical-only model and is an estimate. This design is flat,
 so there is no flat timing across levels to script.
 
@@ -108,9 +110,10 @@ Open:
   same committed files (their stamps matched). The whole flow under one
   `make signoff` from an empty build folder last ran on `57fee1d`, with the
   tree order; with the group order it has not run from empty.
-- The bench took 34.0 s in the whole sign-off run (`rtl_simulation_s`),
-  under the 40 s aim, with 99.2% of lines, 98.0% of branches, and mutants
-  28 of 30 and 17 of 20.
+- Bench time is near the 40 s aim: 34.0 s in the recorded sign-off run
+  (`rtl_simulation_s`) and 44.4 s in the second run, which had a CI run
+  beside it; coverage 99.2% of lines and 98.0% of branches, mutants 28 of
+  30 and 17 of 20.
 - Function: the NCP soft demapper gives zero LLRs for clean cells when
   `csw` is below about 12 (received level under about 0.43 of full scale),
   so a weak channel loses its NCP; the estimator falls behind when the only
