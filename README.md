@@ -42,7 +42,9 @@ so there is no flat timing across levels to script.
 Before this pass, the eighth pass's database and two rebuilds of it from
 clean clones (`57fee1d` the last, run record "Rebuild on a new machine")
 ended SIGNOFF PASS with 102,030 placed cells, over the bar of 100,000;
-the ninth pass closes that. CI passed on `0e974d1` in 18 minutes.
+the ninth pass closes that. CI passed on `0e974d1` in 18 minutes, and a
+dry run of `.ci/run` on a clean clone of `a6bb2f7` with an empty HOME
+passed in 40 minutes, beside the second whole sign-off run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
