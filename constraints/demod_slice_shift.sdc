@@ -15,8 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift held on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the enable tree to every SE pin and the clock
+# gates' test enables is timed at the shift clock, and the capture paths with it.
+# Functional mode holds it at 0.
 
 source constraints/common.tcl
 
@@ -37,6 +38,13 @@ set_input_delay {*}$register_clock -max 2000 $register_inputs
 set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 2000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# scan_en reaches the cfg_clk chain and its clock gates as well. It is driven
+# against clk, and the tester changes it only with both clocks stopped around
+# the shift-to-capture edge, so into the cfg_clk domain it gets the same 20%
+# budget as a cfg_clk input (8000 ps after the clk reference) in place of the
+# 1000 ps crossing bound below.
+set_max_delay -ignore_clock_latency 8000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # rst_n is held inactive by the tester while shifting. It is asynchronous to
 # both clocks, as in the functional mode, and only reaches the core reset

@@ -128,8 +128,8 @@ if {$::env(ECO_LEAF_SLEW_PS) > 0} {
 # buffering and Vt swaps. Pin swaps, gate cloning and buffer removal are
 # left out, since they change a routed net's pins without changing a cell's
 # master. Hold is repaired in each mode's state of scan_en (shift hops with
-# 1, functional paths with 0), which leaves the paths into SE pins, which no
-# mode times, alone.
+# 1, functional paths with 0), and then on the paths into SE pins with
+# scan_en free (flow/load.tcl).
 if {$::env(ECO_REPAIR)} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)

@@ -59,23 +59,33 @@ proc legalize_around_clock {} {
 # Hold repair in each mode's state of scan_en
 # Shift hops (QN to SI of the next flop) are timed with scan_en at 1 and the
 # functional paths with 0, so each repair guards the setup of the paths that
-# its own mode times, the clock gates' enable checks among them. With scan_en
-# free, the repair also delayed paths into SE pins, which no mode times, and
-# one hold buffer on llr_ready cost the gate enable it feeds 150 ps of setup
-# in the third pass. The kit's hold buffers (HB*) fall under the don't-use
-# pattern *xp* and are freed for this step alone. Returns the messages of
-# repairs that stopped (RSZ-0060 when the buffer limit is reached).
+# its own mode times, the clock gates' enable checks among them. Repairing
+# everything with scan_en free once put a hold buffer on llr_ready that cost
+# the gate enable it feeds 150 ps of setup (third pass).
+# The paths into SE pins and the gates' test enables get a last pass of their
+# own with scan_en free. Only shift mode times them, at 10 ns, where the
+# enable tree has several ns to spare, so their setup at the functional period
+# is set aside for this pass and the hold buffers are not held back by it.
+# The kit's hold buffers (HB*) fall under the don't-use pattern *xp* and are
+# freed for this step alone. Returns the messages of repairs that stopped
+# (RSZ-0060 when the buffer limit is reached).
 proc repair_hold_by_mode {} {
   set stopped {}
   unset_dont_use [get_lib_cells */HB*]
-  foreach value {1 0} {
-    set_case_analysis $value [get_ports scan_en]
+  foreach value {1 0 free} {
+    if {$value eq "free"} {
+      unset_case_analysis [get_ports scan_en]
+      set_false_path -setup -from [get_ports scan_en]
+    } else {
+      set_case_analysis $value [get_ports scan_en]
+    }
     if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_GUARD_PS) \
                   -max_buffer_percent $::env(HOLD_BUFFER_PCT)} hold_error]} {
       puts "hold repair with scan_en $value stopped: $hold_error"
       lappend stopped "scan_en $value: $hold_error"
     }
   }
+  unset_path_exceptions -setup -from [get_ports scan_en]
   set_dont_use [get_lib_cells */HB*]
   set_case_analysis 0 [get_ports scan_en]
   return $stopped
