@@ -22,6 +22,7 @@ test:
 signoff:
 	$(MAKE) gds views
 	$(MAKE) CHECK_STAGE=8_final check-floorplan check-cells check-port-skew scan-final fourstate
+	$(MAKE) check-views-lef check-views-liberty check-views-netlist check-views-timing check-views-selftest
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/demod_slice
 
 # CI's flow: through placement, then the early sign-off, the floorplan, cell and scan checks, and the four-state run

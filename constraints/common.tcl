@@ -1,13 +1,13 @@
 # drivers, loads and derates shared by every mode
 
-# A timing view for the chip is written without a driving cell on the clock
-# ports, since the model would add it to every arc.
-if {[info exists ::timing_view] && $::timing_view} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs -no_clocks]
-} else {
+# A timing view for the chip is written without driving cells and output
+# loads. The model would add an input's driving cell to every arc from it (the
+# clock ports' to every arc of the block), and its clock-to-output tables
+# would count the load that the top adds again.
+if {![info exists ::timing_view] || !$::timing_view} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+  set_load 10 [all_outputs]
 }
-set_load 10 [all_outputs]
 
 # 5% on-chip variation on cells and nets
 set_timing_derate -early 0.95

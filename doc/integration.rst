@@ -7,74 +7,308 @@ the shared FFT engine to the north and the deinterleaver memory to the south.
 These notes give what the top-level owner needs beyond the interface
 description, which holds every port, its protocol and its timing budget.
 
+Every figure below comes from the ninth pass's final database (run record
+"Ninth pass: scan chains by leaf group, routed and signed off") and from the
+views written from it. A later run will refresh them. Every figure that
+involves the SRAMs rests on the macro's typical-only Liberty view with a 10%
+derate either way, so it is an estimate.
+
 Block
 =====
+
+The die is 388.80 x 129.60 um, with the long edges north and south. Four
+``fakeram7_256x256`` sit flush with the north edge of the core. The block
+uses M1 to M7 for signals and M8 and M9 for its power grid.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Die
-     - 388.80 x 129.60 um, long edges north and south
-   * - Pins
-     - ``fft_``, ``clk`` and ``rst_n`` on the north edge above the pilot unit;
-       ``dil_wr_`` south under the pilot unit and ``dil_rd_`` south at the east
-       end; ``llr_``, ``ncp_`` and ``scan_out[14:0]`` east; ``cfg_``,
-       ``cfg_clk``, ``cfg_rst_n``, ``scan_en``, ``scan_in`` and
-       ``scan_out[15]`` west
-   * - Supply
-     - ``VDD`` and ``VSS`` as M9 straps, 1.6 um wide at a 21.6 um pitch; the
-       block uses M1 to M7 for signals and nothing above M9
-   * - Macros
-     - four ``fakeram7_256x256``, flush with the north edge
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``fft_*``, ``clk``, ``rst_n``
+     - north
+     - M5
+     - over the pilot unit's column, between the second and third SRAM
+   * - ``dil_wr_*``
+     - south
+     - M5
+     - under the pilot unit's column
+   * - ``dil_rd_*``
+     - south
+     - M5
+     - east of the fourth SRAM
+   * - ``llr_*``, ``ncp_*``, ``scan_out[14:0]``
+     - east
+     - M4
+     - along the whole edge
+   * - ``cfg_*``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15]``
+     - west
+     - M4
+     - along the whole edge
 
-Each copy is placed unmirrored, so that its pins meet the FFT engine and the
-deinterleaver memory on the same edges in every copy.
+The pin table is that of the floorplan script (``flow/floorplan.py``), and
+the LEF check reads it from there.
+
+Placing the copies
+==================
+
+Each copy is placed unmirrored (R0), so that its pins meet the FFT engine and
+the deinterleaver memory on the same edges in every copy. Copies side by side
+face each other east to west, so the LLR and NCP outputs of one copy and the
+register port of the next share the channel between them. The channel
+carries about 225 nets north or south, and we suggest 21.6 um: the copies'
+pitch is then 410.4 um, 19 times the pitch of the M9 straps, and one top grid
+lines up with every copy.
+
+The abstract obstructs M1 to M9 over the whole block, so the top routes no
+signal over it. The only connections on the block's area are the supply pins
+on M9.
 
 Clocks and resets
 =================
 
 ``clk`` (1.0 GHz) and ``cfg_clk`` (250 MHz) are asynchronous to each other.
-Each domain's reset is synchronized inside the block, so ``rst_n`` and
-``cfg_rst_n`` may be driven from any source. ``rst_n`` must be held low for at
-least three ``clk`` cycles and ``cfg_rst_n`` for at least three ``cfg_clk``
-cycles. The port budgets count from the mean clock arrival at the block's
-registers, so the top's clock tree must present ``clk`` at the block pin with
-the latency that the block's timing views state. The block's own insertion
-delay from the ``clk`` pin to its registers is about 520 ps at SS and 305 ps
-at FF (tree stage of the flow run in the run record "First pass to GDS"),
-because every clock-gate group is padded to the latest one.
+The port budgets in the interface description count from the mean clock
+arrival at the block's registers, so the top's tree must balance the block's
+``clk`` pin to its own registers at the neighbours with the insertion delay
+below taken into account. Measured on the routed block with its SPEF, one
+corner a session, with the BUFx2 that the block's SDC assumes at each clock
+pin:
 
-Power and IR drop
-=================
+.. list-table::
+   :header-rows: 1
 
-The specification allows a static drop of 3% per rail inside the block. In a
-hierarchy the drops of the levels add, so the top must keep its own share
-under whatever remains of the chip's budget.
+   * - Clock
+     - Corner
+     - Mean arrival at the registers
+     - Reference register (early, late)
+     - Spread in the model (min, max clock tree path)
+   * - ``clk``
+     - SS
+     - 455.1 ps
+     - 418.9, 491.2 ps
+     - 302.7 to 554.2 ps
+   * - ``clk``
+     - FF
+     - 277.8 ps
+     - 256.5, 299.0 ps
+     - 217.0 to 335.4 ps
+   * - ``cfg_clk``
+     - SS
+     - 141.1 ps
+     - 126.7, 155.5 ps
+     - 110.0 to 133.0 ps
+   * - ``cfg_clk``
+     - FF
+     - 80.9 ps
+     - 73.5, 88.3 ps
+     - 64.2 to 75.0 ps
 
-The block's drop is to be computed with the supply fed at an assumed flip-chip
-bump pattern over it, not over every M9 strap, because a grid fed everywhere
-shows almost no drop. We assume ``VDD`` and ``VSS`` bumps alternating on a
-50 um grid, which gives each rail one feed point every 100 um along the block
-and in two rows, at a quarter and three quarters of the height. Each point
-lies where the rail's M9 strap nearest the bump crosses the rail's M8 strap
-nearest the bump, on the via stack that a pad over the crossing lands on.
-``flow/bump_sources.py`` writes these feed points (eight per rail) into the
-``[power]`` table of the sign-off configuration from the power grid. Each
-SRAM counts 3 mW on top of its Liberty power.
+The early and late figures carry the 5% OCV of the block's SDC. The model's
+minimum includes the SRAMs' clock pins, which are clocked 60 ps ahead of the
+registers for their hold. The top must present each clock with a slew of at
+most that of a BUFx2 driving the pin (88 ps at SS on ``clk``, whose pin has
+13.0 fF), because the block's timing was closed with that driver.
 
-Timing views
-============
+Each clock has its own active-low reset, synchronized inside the block:
+``rst_n`` for ``clk`` and ``cfg_rst_n`` for ``cfg_clk``. Either may be
+asserted asynchronously, and each must be held low for at least three cycles
+of its clock. The interface description gives what a reset of one domain
+alone does. ``rst_n`` reaches only its synchronizer, and the block's SDC
+bounds that path to 1000 ps without clock latency, with no hold check.
+``cfg_rst_n`` is timed like the other register-port inputs.
+
+Power
+=====
+
+``VDD`` and ``VSS`` are pins on M9, 18 straps each, 1.6 um wide and 123.4 um
+long, at a pitch of 21.6 um. The first ``VSS`` strap is centred at
+x = 8.16 um and the first ``VDD`` strap at x = 11.36 um. The top's M9 grid
+must run on the same pitch and offsets over each copy and join these pins
+there.
+
+The block's static drop was computed with the supply fed at an assumed
+flip-chip bump pattern over it, since a grid fed on every M9 strap shows
+almost no drop. ``VDD`` and ``VSS`` bumps alternate on a 50 um grid in two
+rows, at a quarter and at three quarters of the die height. Each bump feeds
+its rail at one point, where the rail's M9 strap nearest the bump crosses the
+rail's M8 strap nearest the bump, eight points a rail. ``flow/bump_sources.py``
+writes these points into the ``[power]`` table of the sign-off configuration
+from the power grid. Each SRAM counts 3 mW on top of its Liberty power.
+
+With this pattern the block drops 2.58% on ``VDD`` and 2.60% on ``VSS``
+(18.2 mV) of the specification's 3% per rail. The drops of the levels add,
+so the top's path from its bumps to these M9 pins may take at most the
+remaining 0.40% (2.8 mV at TT) on each rail. A different bump pattern needs
+the block's drop computed again.
+
+Scan
+====
+
+The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``,
+which shift at 100 MHz on both clocks with ``scan_en`` high. The chains are
+those of the tree stage's report (``reports/5_cts_scan_chains.txt`` of the
+flow folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0, 5, 10
+     - ``clk``
+     - 1,121
+   * - 1 to 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 1,122
+   * - 15
+     - ``cfg_clk``
+     - 98
+
+``scan_in[15]`` and ``scan_out[15]`` are on the west edge with the register
+port. The other chains enter on the west edge and leave on the east edge.
+
+Views
+=====
 
 ``make views`` writes the hand-off views of the routed block to
-``build/views/``: the GDS, an abstract LEF, the netlist without filler and
-taps, the SPEF from OpenRCX, the SDC of each mode with its port budgets
-resolved against this tree, and Liberty timing models of the functional mode
-at SS and at FF. Each model is written in a session that has only its own
-corner loaded, and from the SDC without a driving cell on the clock ports,
-since the model would otherwise add that cell's delay to every arc. The
-views have not been built yet, because detailed routing has not converged.
+``build/views/``, one OpenROAD session a part, and fails when a part leaves
+its file missing or empty. ``make check-views`` builds the views and runs the
+checks below. ``make check-views-selftest`` runs each check once on a bad copy
+of a good view (a moved pin, a pin on the wrong edge, a missing arc, the
+wrong corner, a late clock-to-output, an output without its delay), which
+must fail.
 
-Every SRAM timing figure rests on the macro's typical-only Liberty view with a
-10% derate either way, so it is an estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Check
+   * - GDS
+     - ``demod_slice.gds``
+     - sign-off's DRC and LVS on the same file (``signoff run``)
+   * - Abstract LEF
+     - ``demod_slice.lef``
+     - ``check-views-lef``: size against the die, every port a pin on its
+       planned edge and layer and where the database has it, supply pins on
+       M9, M1 to M7 obstructed
+   * - Netlist
+     - ``demod_slice.v``
+     - ``check-views-netlist``: links with the kit's cells and the SRAM views
+   * - SDC by mode
+     - ``demod_slice_func.sdc``, ``demod_slice_shift.sdc``
+     - ``check-views-netlist``: reads on the netlist with no warning and no
+       unconstrained endpoint but the synchronizers' first stages
+   * - SPEF
+     - ``demod_slice.spef``
+     - read by ``check-views-timing`` for the block's flat timing
+   * - Liberty at SS and FF
+     - ``demod_slice_slow.lib``, ``demod_slice_fast.lib``
+     - ``check-views-liberty``: reads in OpenSTA and Yosys, every port with
+       its direction and its clock's arcs, the kit's corner;
+       ``check-views-timing``: the model in a wrapper against flat timing
+
+The netlist leaves out taps, filler and decaps, and has no supply ports. The
+SDC of each mode has the port budgets resolved against this tree's reference
+registers at SS. The models are of the functional mode and are written from
+its SDC without driving cells and output loads, with only their own corner
+loaded.
+
+Using the timing models
+=======================
+
+``check-views-timing`` times one instance of each model in a wrapper with
+the block's port budgets and its 5% OCV, and compares the slack at the ports
+and the clock-to-output times with the routed block's flat timing at the
+same corner. These are the worst figures per port group (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup, flat / model
+     - SS hold, flat / model
+     - FF setup, flat / model
+     - FF hold, flat / model
+   * - ``fft_*`` (in)
+     - 127.1 / 162.0
+     - 30.5 / 60.5
+     - 363.7 / 388.4
+     - 13.7 / 29.5
+   * - ``dil_rd_*`` (in)
+     - 179.4 / 205.3
+     - 53.9 / 84.8
+     - 319.3 / 339.0
+     - 21.3 / 35.5
+   * - ``llr_ready`` (in)
+     - 70.7 / 93.8
+     - 60.6 / 92.1
+     - 252.5 / 270.8
+     - 25.3 / 38.6
+   * - ``cfg_*`` (in)
+     - 1,885.5 / 1,894.9
+     - 60.1 / 79.2
+     - 1,986.5 / 1,992.1
+     - 20.2 / 30.1
+   * - ``dil_wr_*`` (out)
+     - 288.7 / 296.8
+     - 98.5 / 123.8
+     - 421.9 / 421.1
+     - 40.4 / 56.9
+   * - ``dil_rd_*`` (out)
+     - 330.6 / 338.8
+     - 125.9 / 150.3
+     - 428.0 / 427.0
+     - 56.1 / 73.0
+   * - ``llr_*`` (out)
+     - 169.2 / 177.2
+     - 119.9 / 142.5
+     - 338.5 / 337.8
+     - 52.0 / 67.9
+   * - ``ncp_*`` (out)
+     - 243.0 / 250.6
+     - 110.5 / 136.4
+     - 366.0 / 364.9
+     - 48.2 / 65.8
+   * - ``cfg_*`` (out)
+     - 1,905.5 / 1,917.2
+     - 116.6 / 118.3
+     - 1,994.1 / 1,999.1
+     - 58.3 / 60.3
+
+The model reads better than flat timing in three ways, which the top must
+allow for:
+
+- write_timing_model leaves the SDC's derates out of the model, and a check
+  arc takes no derate at the top, so an input's setup and hold read better by
+  the OCV on the block's own clock and data paths: up to 40 ps at SS and
+  25 ps at FF.
+- Each output has one clock-to-output table, from its latest path. The top's
+  early derate on it does not reach the earliest path, so hold at an output
+  reads up to 28 ps better at SS and 19 ps at FF.
+- The arcs start from an ideal edge at the clock pin, so a slow clock edge at
+  the pin costs the top up to 12 ps of clock-to-output at SS that the model
+  does not show.
+
+Where the top's margin at a block port is smaller than these figures, that
+port is to be timed flat, with this netlist, the SPEF (``read_spef -path``
+for each copy) and the SDC. Note that hold inside a block has read 4 to 6 ps
+worse in flat timing of a whole chip than in the block alone. The model's
+``rst_n`` arc counts the clock latency that the block's 1000 ps bound
+ignores, so it reads about 380 ps better at SS than flat timing.
+
+Caveats
+=======
+
+- Every SRAM figure rests on the macro's typical-only model and is an
+  estimate.
+- The kit has one RC corner, so the SPEF and both timing corners use the same
+  extraction.
+- The models are of the functional mode alone. Shift is timed from the
+  netlist and the shift SDC.
+- write_timing_model lists ``VDD`` and ``VSS`` as plain input pins without
+  arcs, not as supply pins.

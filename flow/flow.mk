@@ -373,17 +373,26 @@ $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/klayout.lyt
 # Hand-off views: GDS, LEF, netlist, SPEF, SDC by mode and Liberty at SS and FF
 VIEWS_DIR ?= build/views
 export VIEWS_DIR
-VIEW_RUN = VIEW=$(1) $(OPENROAD_TCL) -log $(FLOW_DIR)/logs/views_$(1).log flow/views.tcl
+# A part's outputs are removed before it runs, so that a part that stops
+# leaves no earlier view behind, and each must be written and not empty.
+define view_run
+	@rm -f $(addprefix $(VIEWS_DIR)/,$(2))
+	VIEW=$(1) $(OPENROAD_TCL) -log $(FLOW_DIR)/logs/views_$(1).log flow/views.tcl
+	@for file in $(addprefix $(VIEWS_DIR)/,$(2)); do \
+	  test -s $$file || { echo "views: the $(1) part wrote no $$file"; exit 1; }; done
+endef
 
 .PHONY: views
 views: $(FLOW_DIR)/8_final.gds $(FLOW_DIR)/8_final.odb flow/views.tcl $(SDC_INPUTS)
-	@mkdir -p $(VIEWS_DIR)
-	$(call VIEW_RUN,physical)
-	$(call VIEW_RUN,func)
-	$(call VIEW_RUN,shift)
-	$(call VIEW_RUN,slow)
-	$(call VIEW_RUN,fast)
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	$(call view_run,physical,demod_slice.v demod_slice.lef demod_slice.spef)
+	$(call view_run,func,demod_slice_func.sdc)
+	$(call view_run,shift,demod_slice_shift.sdc)
+	$(call view_run,slow,demod_slice_slow.lib)
+	$(call view_run,fast,demod_slice_fast.lib)
+	@rm -f $(VIEWS_DIR)/demod_slice.gds
 	cp $(FLOW_DIR)/8_final.gds $(VIEWS_DIR)/demod_slice.gds
+	@test -s $(VIEWS_DIR)/demod_slice.gds || { echo "views: no $(VIEWS_DIR)/demod_slice.gds"; exit 1; }
 	@ls -l $(VIEWS_DIR)
 
 $(FLOW_DIR)/8_final.png: $(FLOW_DIR)/8_final.odb flow/picture.py
