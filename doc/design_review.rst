@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, and
-a second set of cases was worked through it later. Each row gives the failing
+a second set of cases was worked through it later. A third set came from the
+records of the signed-off layout (run record "Ninth pass: scan chains by leaf
+group, routed and signed off") and a reading of the constraints. Each row gives the failing
 case, its severity, the fix that the specification now carries (or why there
 is none), and the run that covers it. Bench runs are named as in the
 verification plan.
@@ -177,3 +179,70 @@ Second review
      - One layout: 64 subcarriers of one profile per word, 128 words per
        profile.
      - ``test=registers``
+
+Third review
+------------
+
+Each case was first run on the design as it stood, and each fix is listed with
+its reason in the change table of the run record "RTL freeze" where it touches
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``scan_en`` is timed in no mode. The functional SDC holds it at 0 and
+       the shift SDC held it at 1, so the enable tree to about 16,800 ``SE``
+       pins and the clock gates' test enables had no check, and a slow tree
+       would only fail on the tester at the shift-to-capture edge. Timed on
+       the ninth pass's database, shift mode missed hold by 28.7 ps at FF on
+       19 ``SE`` pins of the register bank (``scan_en`` through one input
+       buffer to registers clocked 47 ps after the mean).
+     - high
+     - Shift mode leaves ``scan_en`` free with its 20% budget, so the capture
+       paths are timed at the shift clock too, and into the ``cfg_clk``
+       domain it is bounded at 8000 ps in place of the 1000 ps crossing
+       bound. The functional mode keeps it at 0. The flow's hold repair ends
+       with a pass on the ``SE`` paths with ``scan_en`` free and their setup
+       at the functional period set aside.
+     - ``signoff`` slack in shift mode at SS, TT and FF; the worst ``SE``
+       paths are in the closure run's record
+   * - D2
+     - A clean NCP cell's channel LLR, clamp(rhu(``csw`` x rhu(X, 7), 8), -3,
+       3), is 0 for ``csw`` below 12 (a received level under about 0.42 of
+       full scale), so a channel whose whole level sits there loses its NCP
+       and every codeword of the symbol. The model gave status 1 (CRC failed)
+       on 4 of 4 clean symbols at ``csw`` 9, and status 3 with noise at
+       ``csw`` 10.
+     - high
+     - The specification states the received level range, 0.365 to 0.650 of
+       full scale (``csw`` 9 to 27), from the demapper's LLR arithmetic and
+       the 2048-QAM peak. The NCP demap scales each block's channel LLRs by
+       2^e, with e the leading zeros of its first cell's ``csw`` (at most 5),
+       which keeps the ratios that the min-sum decoder uses and leaves
+       ``csw`` 32 and up as before.
+     - NCP unit bench (``b8_low``, ``b8_low_noise``, ``b8_levels``); bench
+       run at level 0.375 and 0.40 with noise
+   * - D3
+     - With valid subcarriers only at 0 to 5 and 4090 to 4095 (4K, TAPS = 8),
+       the filter of slots 2 to 5 reaches across the excluded middle to slot
+       4090 and up, whose words are final in the previous symbol only 3 to 6
+       subcarriers before those slots arrive. The FIFO ran empty at
+       subcarrier 2 of symbol 1 (estimator unit bench ``edgepair_4k``).
+     - medium
+     - A valid slot that starts within subcarriers 0 to 30 and whose filter
+       reaches the highest 32 subcarriers is a late slot. It has S = 0 in
+       every symbol and waits for no window entry, so its cells reach the
+       demapper and the NCP decoder with weight 0. No DOCSIS channel has
+       valid subcarriers within 32 of both FFT edges, but the register port
+       accepts such marks, and the slice now serves them.
+     - estimator unit bench ``edgepair_4k``, ``edgepair_8k``,
+       ``edgelimit_4k``, ``edgelimit_8k``, ``edgefar_4k``, ``edgefar_8k``,
+       ``edgecount_4k`` at TAPS 8, 12 and 16; bench run with the edge pattern
+

@@ -68,6 +68,64 @@ input.
 Received values ``fft_re`` and ``fft_im`` are signed 16-bit numbers with 15
 fraction bits (Q1.15).
 
+Received level
+--------------
+
+The received level L of a subcarrier is the amplitude of a unit-power cell on
+it at the FFT port, as a fraction of full scale (1.0 in Q1.15). Pilots are sent
+at the power of a unit cell, so the smoothed estimate of the subcarrier has
+\|S\| = 2^15 L, E = 2^30 L^2, and ``csw`` is 64 L^2 rounded to the nearest
+integer, at most 63.
+
+The slice accepts L from 0.365 to 0.650 (-8.8 to -3.7 dBFS) at every
+subcarrier in use, which is ``csw`` 9 to 27. This window of 5.0 dB must hold
+the tilt and ripple of the channel as well as the gain error of the FFT engine
+and the stages ahead of it.
+
+The high end keeps the largest point of every bit loading inside full scale
+when there is no noise. That point is 1.54 on the I axis of 2048-QAM
+(63 x 50 / 2048), so L must stay at or below 1 / 1.54 = 0.650. Profiles without
+2048-QAM can go up to 1 over their own largest axis value.
+
+The low end is the lowest level at which the demapper gives a nonzero LLR to
+every bit of every noise-free point. The weakest bit lies half a spacing from
+its decision boundary (t = 1 or -1, v = 32 or -32 in `LLR arithmetic`_), where
+its LLR is rhu(32 ``csw``, 9) or rhu(-32 ``csw``, 9). Both are nonzero from
+``csw`` = 9 on, that is for 64 L^2 >= 8.5 and L >= 0.365. Below the low end
+these LLRs round to zero, for one sign at ``csw`` 8 and for both from 7 down,
+where BPSK and QPSK cells give only zero LLRs and the inner bits of every other
+loading lose their information. Below L = 0.088 (-21.1 dBFS) ``csw`` is 0 and
+every LLR of the cell is zero. The NCP decoder scales the weights of
+each block by a power of two and decodes down to ``csw`` 1 (see `Demap`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Full scale
+     - ``csw``
+     - Note
+   * - 0.988
+     - -0.1 dBFS
+     - 63
+     - ``csw`` saturates above
+   * - 0.650
+     - -3.7 dBFS
+     - 27
+     - high end
+   * - 0.62
+     - -4.2 dBFS
+     - 25
+     - default level of the transmitter model
+   * - 0.365
+     - -8.8 dBFS
+     - 9
+     - low end
+   * - 0.088
+     - -21.1 dBFS
+     - 1
+     - ``csw`` is 0 below
+
 Subcarrier classes
 ------------------
 
@@ -144,7 +202,9 @@ this build, see `Filter length`_):
 
     S_j = sat16(rhu(A, 9))
 
-per component. An invalid slot has S_j = 0. Equalization of symbol r uses the
+per component. An invalid slot has S_j = 0, and so has a late slot, a valid
+slot near the lower band edge whose filter reaches the highest 32 subcarriers
+(estimator specification, section "Late slots"). Equalization of symbol r uses the
 smoothed estimates of the table as it stands after every update of symbols
 before r and before any update of symbol r.
 
@@ -173,6 +233,10 @@ e = E >> (z - 11) for z >= 11 and E << (11 - z) otherwise. Then:
   floor((2^24 / e + 1) / 2). For E = 0 it is 4095.
 * ``recip_shift`` = z.
 * ``csw`` = min(63, rhu(E, 24)).
+
+``csw`` measures the power of the estimate in units of 1/64 of full-scale
+power, so a subcarrier at received level L (see `Received level`_) has ``csw``
+close to 64 L^2. Every LLR of the cell scales with it.
 
 Equalizer
 ---------

@@ -75,18 +75,40 @@ def reciprocal(s_re, s_im):
     return mant, z, csw
 
 
-def smooth_slots(table_words, valid, coef):
+def late_slots(valid, taps, fft_8k):
+    """Valid slots at the bottom of the band whose filter reads the top of the band."""
+    # A late slot starts within subcarriers 0 to 30, and the last entry that its
+    # filter reads lies in the highest 32 subcarriers (slots 4064 on in 4K mode,
+    # 4080 on in 8K mode).
+    low_last = 15 if fft_8k else 30
+    top_first = 4080 if fft_8k else 4064
+    valid_slots = [j for j in range(SLOTS) if valid[j]]
+    count = len(valid_slots)
+    below_top = sum(1 for j in valid_slots if j < top_first)
+    late = set()
+    for m, j in enumerate(valid_slots):
+        if j > low_last:
+            break
+        if min(m + taps // 2, count - 1) >= below_top:
+            late.add(j)
+    return late
+
+
+def smooth_slots(table_words, valid, coef, fft_8k):
     """Per-slot (s_re, s_im, recip_mant, recip_shift, csw) for one symbol."""
     taps = len(coef)
     center = taps // 2 - 1
     valid_slots = [j for j in range(SLOTS) if valid[j]]
     count = len(valid_slots)
+    late = late_slots(valid, taps, fft_8k)
     window = []
     for j in valid_slots:
         t_re, t_im = get_slot(table_words, j)
         window.append((sat(rhu(t_re, 2), 14), sat(rhu(t_im, 2), 14)))
     result = [(0, 0) + reciprocal(0, 0)] * SLOTS
     for m, j in enumerate(valid_slots):
+        if j in late:
+            continue
         acc_re = 0
         acc_im = 0
         for i in range(taps):
@@ -102,6 +124,6 @@ def smooth_slots(table_words, valid, coef):
 def smooth(table_words, excluded_flags, coef, fft_8k):
     """Per-subcarrier FIFO entries (s_re, s_im, recip_mant, recip_shift, csw) for one symbol."""
     valid = slot_valid(excluded_flags, fft_8k)
-    per_slot = smooth_slots(table_words, valid, coef)
+    per_slot = smooth_slots(table_words, valid, coef, fft_8k)
     subcarriers = 8192 if fft_8k else 4096
     return [per_slot[slot_of(k, fft_8k)] for k in range(subcarriers)]

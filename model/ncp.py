@@ -24,6 +24,8 @@ QPSK_LEVEL = 1448
 CELL_SHIFT = 7
 LLR_SHIFT = 8
 LLR_MAX = 3
+WEIGHT_BITS = 6
+EXPONENT_MAX = 5
 POST_MAX = 15
 MAG_MAX = 7
 PIPELINE = 4
@@ -161,11 +163,30 @@ def encode(entries, blocks):
 
 # Receiver
 
-def demap(word):
-    """Channel LLRs (I, Q) of one cell word: clamp(rhu(csw x rhu(X, 7), 8), -3, 3)."""
+def block_exponent(csw):
+    """Left shift that brings csw into 32..63, at most 5; the block takes it from its first cell."""
+    exponent = 0
+    while exponent < EXPONENT_MAX and not (csw << exponent) >> (WEIGHT_BITS - 1):
+        exponent += 1
+    return exponent
+
+
+def demap(word, exponent):
+    """Channel LLRs (I, Q) of one cell word: clamp(rhu(csw x rhu(X, 7), 8 - exponent), -3, 3)."""
     x_re, x_im, csw = cell_fields(word)
-    return (_clamp(rhu(csw * rhu(x_re, CELL_SHIFT), LLR_SHIFT), LLR_MAX),
-            _clamp(rhu(csw * rhu(x_im, CELL_SHIFT), LLR_SHIFT), LLR_MAX))
+    shift = LLR_SHIFT - exponent
+    return (_clamp(rhu(csw * rhu(x_re, CELL_SHIFT), shift), LLR_MAX),
+            _clamp(rhu(csw * rhu(x_im, CELL_SHIFT), shift), LLR_MAX))
+
+
+def channel_llrs(cell_words):
+    """LLR pairs of the NCP cells of a symbol, each block with the exponent of its first cell."""
+    pairs = []
+    for n, word in enumerate(cell_words):
+        if n % BLOCK_CELLS == 0:
+            exponent = block_exponent(cell_fields(word)[2])
+        pairs.append(demap(word, exponent))
+    return pairs
 
 
 def magnitude(q):
@@ -267,11 +288,12 @@ def decode_symbol(cell_words, blocks, iterations):
     of the message blocks that are not null, in block order, and are given only with status 0."""
     if max_entries(blocks) == 0 or len(cell_words) < BLOCK_CELLS * blocks:
         return 2, []
+    pairs = channel_llrs(cell_words[:BLOCK_CELLS * blocks])
     payloads = []
     for j in range(blocks):
         llrs = []
-        for word in cell_words[BLOCK_CELLS * j:BLOCK_CELLS * (j + 1)]:
-            llrs += list(demap(word))
+        for pair in pairs[BLOCK_CELLS * j:BLOCK_CELLS * (j + 1)]:
+            llrs += list(pair)
         converged, payload, _ = decode_block(llrs, iterations)
         if not converged:
             return 3, []

@@ -3,7 +3,9 @@
 // one-cycle token with a zero estimate, and a valid slot takes two cycles in
 // which every lane reads one window entry, with the filter span clamped to the
 // symbol's valid slots. A token starts only when the output FIFO has room and
-// the window holds every entry that the slot needs.
+// the window holds every entry that the slot needs. A late slot, near the
+// bottom of the band with a filter that reaches the top, takes two cycles
+// without lane reads and gives a zero estimate.
 module est_issue #(
   parameter int TAPS  = 12,
   parameter int LANES = TAPS / 2
@@ -19,6 +21,8 @@ module est_issue #(
   input  logic               end_publish,
   input  logic [7:0]         end_count,
   output logic               end_known,
+  input  logic               top_found,
+  input  logic [5:0]         top_below,
   input  logic               space_available,
   output logic               reserve,
   output logic [7:0]         next_valid_count,
@@ -31,11 +35,13 @@ module est_issue #(
 
   localparam int CENTER = TAPS / 2 - 1;
   localparam int NEED = TAPS - CENTER;
+  localparam int REACH = NEED - 1;
 
   logic [11:0] slot_q;
   logic [7:0]  count_q;
-  logic [2:0]  early_q;
+  logic [4:0]  early_q;
   logic        second_q;
+  logic        late_second_q;
   logic        current_nonempty_q;
   logic        next_nonempty_q;
   logic        pop_pending_q;
@@ -51,6 +57,8 @@ module est_issue #(
   logic        slot_valid;
   logic [7:0]  end_lead;
   logic        ready_q;
+  logic        in_low;
+  logic        late;
   logic [7:0]  count_next;
   logic [7:0]  ready_lead;
   logic        end_soon;
@@ -80,9 +88,16 @@ module est_issue #(
   assign end_count_soon = end_publish ? end_count : end_count_q;
   assign end_ready_lead = written_count - end_count_soon;
 
+  // A late slot starts within subcarriers 0 to 30, and the last entry that
+  // its filter reads lies at or above top_below, the count of valid slots
+  // below the highest 32 subcarriers. It waits for no window entry, because in
+  // the next symbol those entries are final too late for the FIFO.
+  assign in_low = fft_8k ? slot_q[11:4] == 8'd0 : slot_q[11:5] == 7'd0 && slot_q[4:0] != 5'd31;
+  assign late = in_low && top_found && 6'(early_q) + 6'(REACH) >= top_below;
+
   assign decide = !second_q && known && space_available && (!last_slot || end_known)
-                && (!slot_valid || ready_q);
-  assign start_valid = decide & slot_valid;
+                && (!slot_valid || late || ready_q);
+  assign start_valid = decide & slot_valid & ~late;
   assign start_invalid = decide & ~slot_valid;
 
   assign reserve = decide;
@@ -100,6 +115,7 @@ module est_issue #(
       count_q            <= '0;
       early_q            <= '0;
       second_q           <= 1'b0;
+      late_second_q      <= 1'b0;
       pop_pending_q      <= 1'b0;
       ready_q            <= 1'b0;
       current_nonempty_q <= summary[0];
@@ -119,12 +135,13 @@ module est_issue #(
         end
       end
 
-      second_q <= start_valid;
+      second_q      <= decide & slot_valid;
+      late_second_q <= decide & slot_valid & late;
 
       if (second_q) begin
         count_q <= count_q + 8'd1;
-        if (early_q != 3'd7) begin
-          early_q <= early_q + 3'd1;
+        if (early_q != 5'd31) begin
+          early_q <= early_q + 5'd1;
         end
       end
 
@@ -163,10 +180,10 @@ module est_issue #(
       complete       <= 1'b0;
       complete_valid <= 1'b0;
     end else begin
-      lane_load      <= start_valid | second_q;
+      lane_load      <= start_valid | (second_q & ~late_second_q);
       lane_phase     <= second_q;
       complete       <= start_invalid | second_q;
-      complete_valid <= second_q;
+      complete_valid <= second_q & ~late_second_q;
       lane_address   <= address_next;
     end
   end

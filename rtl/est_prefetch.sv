@@ -23,6 +23,8 @@ module est_prefetch #(
   input  logic         end_known,
   output logic         end_publish,
   output logic [7:0]   end_count,
+  output logic         top_found,
+  output logic [5:0]   top_below,
   output logic         read_valid,
   output logic         read_ram,
   output logic [7:0]   read_address,
@@ -139,6 +141,32 @@ module est_prefetch #(
       end
       if (advance) begin
         step_q <= last_step ? 3'd0 : step_q + 3'd1;
+      end
+    end
+  end
+
+  // Valid slots below the highest 32 subcarriers (words 508 on in 4K mode,
+  // 510 on in 8K mode), taken at the first fetch of a word among them in the
+  // run. alloc_q counts modulo 256, so a count that ever reached 64 is kept
+  // as 63. A fetch never follows a fetch directly, so many_q has seen the
+  // alloc_q of the fetch cycle.
+  logic top_word;
+  logic many_q;
+
+  assign top_word = fft_8k ? word_index[8:1] == 8'hff : word_index[8:2] == 7'h7f;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      many_q    <= 1'b0;
+      top_found <= 1'b0;
+      top_below <= '0;
+    end else begin
+      if (alloc_q[7:6] != 2'b00) begin
+        many_q <= 1'b1;
+      end
+      if (fetch && top_word && !top_found) begin
+        top_found <= 1'b1;
+        top_below <= many_q ? 6'h3f : alloc_q[5:0];
       end
     end
   end
@@ -305,5 +333,9 @@ module est_prefetch #(
       end
     end
   end
+
+  // A late slot of the slot sequencer waits for no window entry, but the
+  // prefetch has allocated its entry by then, so the lead is never negative.
+  assert property (@(posedge clk) disable iff (rst || clear) !alloc_lead[7]);
 
 endmodule

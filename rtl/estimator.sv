@@ -370,6 +370,8 @@ module estimator #(
   logic         end_known;
   logic         end_publish;
   logic [7:0]   end_count;
+  logic         top_found;
+  logic [5:0]   top_below;
   logic [7:0]   next_valid_count;
   logic         prefetch_read;
   logic         prefetch_ram;
@@ -406,6 +408,8 @@ module estimator #(
     .end_known       (end_known),
     .end_publish     (end_publish),
     .end_count       (end_count),
+    .top_found       (top_found),
+    .top_below       (top_below),
     .read_valid      (prefetch_read),
     .read_ram        (prefetch_ram),
     .read_address    (prefetch_address),
@@ -446,6 +450,8 @@ module estimator #(
     .end_publish     (end_publish),
     .end_count       (end_count),
     .end_known       (end_known),
+    .top_found       (top_found),
+    .top_below       (top_below),
     .space_available (space_available),
     .reserve         (reserve),
     .next_valid_count(next_valid_count),

@@ -1,9 +1,10 @@
 // NCP cell demap and block store
 // Each NCP cell is demapped to two 3-bit channel LLRs with one shared multiplier
-// (I in the first cycle, Q in the second), and the pair is shifted into the
-// eight-cell chain of its block slot and column. Blocks 0 to 6 use slots 0 to 6
-// and block 7 reuses slot 0. The decoder empties a slot by shifting all six
-// chains of the slot out together, one cell every two cycles.
+// (I in the first cycle, Q in the second), scaled by the block exponent that
+// the block's first cell sets, and the pair is shifted into the eight-cell
+// chain of its block slot and column. Blocks 0 to 6 use slots 0 to 6 and
+// block 7 reuses slot 0. The decoder empties a slot by shifting all six chains
+// of the slot out together, one cell every two cycles.
 module ncp_buffer (
   input  logic        clk,
   input  logic        rst,
@@ -35,10 +36,23 @@ module ncp_buffer (
     return 7'((14'($signed(value)) + 14'sd64) >>> 7);
   endfunction
 
+  // Left shift that brings the weight to 32..63, at most 5
+  function automatic logic [2:0] leading_zeros(input logic [5:0] weight);
+    logic [2:0] count;
+    count = 3'd5;
+    for (int i = 1; i < 6; i++) begin
+      if (weight[i]) begin
+        count = 3'(5 - i);
+      end
+    end
+    return count;
+  endfunction
+
   logic              in_valid;
   logic signed [6:0] in_re;
   logic signed [6:0] in_im;
   logic [5:0]        in_weight;
+  logic [2:0]        in_exponent;
   logic              in_clk;
 
   always_ff @(posedge clk) begin
@@ -59,13 +73,15 @@ module ncp_buffer (
 
   always_ff @(posedge in_clk) begin
     if (rst) begin
-      in_re     <= '0;
-      in_im     <= '0;
-      in_weight <= '0;
+      in_re       <= '0;
+      in_im       <= '0;
+      in_weight   <= '0;
+      in_exponent <= '0;
     end else begin
-      in_re     <= coarse(cell_data[12:0]);
-      in_im     <= coarse(cell_data[25:13]);
-      in_weight <= cell_data[31:26];
+      in_re       <= coarse(cell_data[12:0]);
+      in_im       <= coarse(cell_data[25:13]);
+      in_weight   <= cell_data[31:26];
+      in_exponent <= leading_zeros(cell_data[31:26]);
     end
   end
 
@@ -76,8 +92,6 @@ module ncp_buffer (
   logic signed [6:0]  weight;
   logic signed [12:0] product;
   logic signed [12:0] product_reg;
-  logic signed [2:0]  llr_i;
-  logic signed [2:0]  llr_q;
   logic               product_clk;
 
   assign operand = product_i ? in_im : in_re;
@@ -102,32 +116,13 @@ module ncp_buffer (
     .gated_clk(product_clk)
   );
 
-  // Round half up, clamp to +-3
-  function automatic logic signed [2:0] channel_llr(input logic signed [12:0] value);
-    logic signed [4:0] rounded;
-    rounded = 5'(($signed(value) + 13'sd128) >>> 8);
-    if (rounded > 5'sd3) begin
-      return 3'sd3;
-    end
-    if (rounded < -5'sd3) begin
-      return -3'sd3;
-    end
-    return rounded[2:0];
-  endfunction
-
   always_ff @(posedge product_clk) begin
     if (rst) begin
       product_reg <= '0;
-      llr_i       <= '0;
     end else begin
       product_reg <= product;
-      if (product_i) begin
-        llr_i <= channel_llr(product_reg);
-      end
     end
   end
-
-  assign llr_q = channel_llr(product_reg);
 
   // Write position
   logic       write;
@@ -193,6 +188,50 @@ module ncp_buffer (
       end
       if (end_delay[3]) begin
         end_slot <= slot_hold;
+      end
+    end
+  end
+
+  // Block exponent and channel LLRs
+  logic [2:0]        block_exponent;
+  logic [2:0]        exponent;
+  logic              first_cell;
+  logic signed [2:0] llr;
+  logic signed [2:0] llr_i;
+  logic signed [2:0] llr_q;
+
+  function automatic logic signed [2:0] channel_llr(input logic signed [12:0] value, input logic [2:0] shift);
+    logic signed [19:0] scaled;
+    logic signed [11:0] rounded;
+    scaled  = 20'(value) <<< shift;
+    rounded = 12'((scaled + 20'sd128) >>> 8);
+    if (rounded > 12'sd3) begin
+      return 3'sd3;
+    end
+    if (rounded < -12'sd3) begin
+      return -3'sd3;
+    end
+    return rounded[2:0];
+  endfunction
+
+  // The write position already points at this cell while its I part is
+  // rounded, because cells come at least two cycles apart. A symbol end in
+  // the same cycle clears the position before the write.
+  assign first_cell = end_delay[3] | ((write_cell == 3'd0) & (write_column == 3'd0));
+  assign exponent   = (product_i & first_cell) ? in_exponent : block_exponent;
+  assign llr        = channel_llr(product_reg, exponent);
+  assign llr_q      = llr;
+
+  always_ff @(posedge product_clk) begin
+    if (rst) begin
+      block_exponent <= '0;
+      llr_i          <= '0;
+    end else begin
+      if (product_i & first_cell) begin
+        block_exponent <= in_exponent;
+      end
+      if (product_i) begin
+        llr_i <= llr;
       end
     end
   end

@@ -59,6 +59,21 @@ Changes since the freeze
        ``u_estimator.u_prefetch.write_now`` only in the RTL
      - Yosys ``check`` (no loop; one in the previous version), estimator unit
        bench, ``make test``
+   * - ``ncp_buffer`` scales each NCP block's channel LLRs by 2^e, with e
+       the leading zeros of the first cell's ``csw`` (at most 5), as the
+       shift of the final rounding.
+     - design review D2: a clean NCP cell read 0 below ``csw`` 12, inside the
+       received level range (``csw`` 9 to 27)
+     - NCP unit bench 12 of 12 (``b8_low``, ``b8_low_noise``,
+       ``b8_levels``), Yosys ``check``, four-state run, ``make test``
+   * - ``est_issue`` takes a late slot (first subcarrier 30 or lower, filter
+       reaching the top 32 subcarriers) as a two-cycle token without lane
+       reads and with a zero estimate, and ``est_prefetch`` supplies the
+       count of valid slots below the top 32 subcarriers.
+     - design review D3: estimator unit bench ``edgepair_4k``, the FIFO
+       empty at subcarrier 2 of symbol 1
+     - estimator unit bench, 19 scenarios at TAPS 8, 12 and 16 against the
+       model; Yosys ``check`` (no loop); four-state run
 
 The outline stays as frozen: the changes add 65 flops, and the floorplan of
 ``3b0d54f`` came out at the same 388.80 x 129.60 um.

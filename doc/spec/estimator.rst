@@ -180,6 +180,13 @@ centre. A word adds at most 8 entries and lands 6 cycles after the read
 decision, so no entry is overwritten while a started slot can still read it.
 The read request itself is registered before it reaches the SRAM arbiter.
 
+The first time in a run that the prefetch fetches a word among the highest 32
+subcarriers of the band (words 508 to 511 in 4K mode, 510 and 511 in 8K mode),
+it sets ``top_found`` and keeps its count of valid slots below that word in
+``top_below``. The count is taken from the window allocation count, which
+wraps at 256, so a count that has ever reached 64 is kept as 63. The slot
+sequencer uses both to find the late slots (`Late slots`_).
+
 Slot sequencer and lanes
 ------------------------
 
@@ -194,7 +201,9 @@ room for it, and a valid slot also needs the window to hold every entry that
 it reads. That is TAPS - C entries from v(m) on, or all entries up to the last
 valid slot once the prefetch has reported the symbol's end. This check is
 registered for the next cycle, and it is cleared for one cycle at the end of a
-symbol, when the reported end changes.
+symbol, when the reported end changes. A late slot (`Late slots`_) also takes
+two cycles, but waits for no window entry, reads nothing and gives a zero
+estimate.
 
 The one-hot read selects are decoded from registered 5-bit addresses, so the
 read happens two cycles after the start. Each lane (``est_lane``) registers the
@@ -262,20 +271,64 @@ keeps its lead but cannot gain on the input. With 29 cycles of latency about
 about 36 cycles of lead. This covers a window refill after an excluded run and
 the wait for the interlock at a symbol boundary. The lead is built in the
 cycles between the scan and the first beat of the input, and regained in
-excluded runs, where tokens start every cycle. Across the unit test scenarios
-the FIFO held at least 14 complete entries besides the head at every pop. An
-assertion in the FIFO checks that ``est_pop`` never comes while
+excluded runs, where tokens start every cycle. In the unit test runs at
+TAPS = 8, 12 and 16 (vector seed 1, 70% of mark requests granted) the FIFO held
+at least 13 complete entries besides the head at every pop. The exceptions are
+``edgelimit_4k`` and ``edgelimit_8k``, which hold a slot at a dependency
+distance of 32 and 33 subcarriers (see below) and kept at least 6 and 4
+entries. An assertion in the FIFO checks that ``est_pop`` never comes while
 ``est_available`` is low.
 
 The smoothing of slot v(m) in symbol r + 1 must wait until the word holding
-v(m + TAPS - 1 - C) is final in symbol r. The FIFO stays ahead of the input as
-long as at least 32 subcarriers of input separate the last subcarrier of that
-word in symbol r from slot v(m) in symbol r + 1. Ordinary marks meet this by a
-wide margin. It fails only where the valid slots sit at both band edges and
-span the whole symbol, for example valid slots only in the first and last 6
-subcarriers. Then slot 0 of symbol r + 1 depends on the update of a subcarrier
-two cycles before it, and no fixed equalizer delay is available to wait for it,
-so the FIFO runs empty.
+u(m) = v(min(m + TAPS/2, V - 1)) is final in symbol r. We call the count of
+input subcarriers from the last subcarrier of that word in symbol r to the
+first subcarrier of v(m) in symbol r + 1 the dependency distance of v(m). The
+FIFO stays ahead of the input wherever the distance is 32 or more, and
+ordinary marks meet this by a wide margin. The distance is short only where the
+filter of a slot near the bottom of the band reaches across the excluded middle
+to slots near the top. For example, with valid slots only at subcarriers 0 to 5
+and 4090 to 4095 in 4K mode at TAPS = 8, slot 2 of symbol r + 1 depends on the
+update of subcarrier 4095 in symbol r, which arrives 3 subcarriers before it.
+The FFT input cannot be stalled and the equalizer has no fixed delay to wait
+with, so such slots are not smoothed but handled as late slots.
+
+Late slots
+----------
+
+A valid slot v(m) is late when its first subcarrier is 30 or lower and u(m)
+lies in the highest 32 subcarriers of the band (slot 4064 and up in 4K mode,
+4080 and up in 8K mode). Every valid slot with a dependency distance below 32
+is late. The converse does not hold, because the rule does not look at which of
+the top words holds u(m), and a late slot can be up to 55 subcarriers (4K) or
+47 (8K) from its dependency. We accept that to get by with one count and one
+flag.
+
+A late slot has S = 0 in every symbol, as an invalid slot has, so its FIFO
+entry holds mantissa 4095, shift 0 and weight 0. The equalizer gives its cells
+the value 0 with weight 0, the demapper gives them zero LLRs, and the NCP
+decoder zero channel LLRs. The slot stays valid for everything else: its
+window entry is written, the filters of the other slots read it, and the time
+averaging updates it. In the example above, slots 2 to 5 are late, and slots 0
+and 1, whose filters reach only slot 5, are smoothed as usual. The pattern is
+the same in every symbol, since the marks change only while the slice is
+halted.
+
+The slot sequencer counts the valid slots that it has started in the symbol
+(``early_q``, saturating at 31). A valid slot that starts within subcarriers 0
+to 30 is late when ``top_found`` is set and that count plus TAPS/2 is at least
+``top_below``. In symbol 0 ``top_found`` can still be low when the sequencer
+reaches such a slot. The slot then waits for its window entries like any
+valid slot, and since these include an entry among the highest 32
+subcarriers, ``top_found`` is set before it starts, and it is taken as late.
+From symbol 1 on the sequencer takes a late slot at once. Its own entry has
+been allocated by then. The sequencer starts the last valid slot of the
+previous symbol only once the prefetch has reported that symbol's end and the
+entries of its last fetched word are in the window, which is at least 6 cycles
+after that fetch. Each empty word that the prefetch passes after it, in one
+cycle, leaves the sequencer 8 more slots to start. After the end report the
+prefetch reaches the words at the bottom of the band within a few cycles. An
+assertion in the prefetch checks that the allocation count never falls below
+the sequencer's count.
 
 SRAM arbitration
 ----------------
@@ -356,8 +409,9 @@ which writes its vectors from the model into ``build/est/``. The testbench
 loads the table through the table port, drives stream A back to back from 256
 or more cycles after ``cfg_run``, answers mark requests with random grants,
 compares every FIFO entry at its pop, and reads the whole table back at the end.
-``TAPS`` selects the filter length of the build and the vectors (12 unless
-set), and ``+grant=`` the percentage of granted mark requests (70 unless set).
+``TAPS`` selects the filter length of the build and the vectors (8, the
+slice's length, unless set), and ``+grant=`` the percentage of granted mark
+requests (70 unless set).
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +446,19 @@ set), and ``+grant=`` the percentage of granted mark requests (70 unless set).
    * - ``edgegap_4k``, ``edgegap_8k``
      - 4K and 8K, 2
      - 6 valid subcarriers at each edge, 64 subcarriers from the top
-   * - ``edgepair_4k`` (listed miss)
-     - 4K, 2
-     - 6 valid subcarriers at each edge of the band
+   * - ``edgepair_4k``, ``edgepair_8k``
+     - 4K and 8K, 2
+     - 6 valid subcarriers at each edge of the band, late slots
+   * - ``edgelimit_4k``, ``edgelimit_8k``
+     - 4K and 8K, 3
+     - subcarriers 27 to 31 and the top 8 (4K), or 24 to 33 and the top 12
+       (8K), late slots next to one with a dependency distance of 32 (4K) or
+       33 (8K), random coefficients
+   * - ``edgefar_4k``, ``edgefar_8k``
+     - 4K and 8K, 1
+     - 6 (4K) or 12 (8K) valid subcarriers from subcarrier 20 and from 32 below
+       the top, late slots 32 or more subcarriers from their dependency
+   * - ``edgecount_4k``
+     - 4K, 4
+     - subcarriers 0 to 3, 256 in the middle and the top 8, so the count
+       below the top passes 256 and no slot is late

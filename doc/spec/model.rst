@@ -197,10 +197,11 @@ saturated.
        from symbol 0
 
 The default level of 0.62 keeps the largest point of every constellation
-(1.54 on the I axis of 2048-QAM) below full scale at \|H\| = 1. It also keeps
-``csw`` at 13 or more on the smooth channel, which the NCP decoder needs,
-because its channel LLR of a clean QPSK cell, rhu(``csw`` x rhu(1448, 7), 8),
-is 0 for ``csw`` below 12.
+(1.54 on the I axis of 2048-QAM) below full scale at \|H\| = 1, and lies
+inside the received level range of the specification (section "Received
+level"). Cases at the low end of that range set the level (``level``) and
+pass the same value to ``estimate_words``, so that the first symbols run on
+estimates at that level too.
 
 ``sent`` has the key ``data``, with one entry per complete data symbol that
 holds ``s``, ``entries``, the number of data cells ``cells`` and

@@ -117,18 +117,78 @@ with 24 zero bits above it.
 Demap
 -----
 
-Each NCP cell word ``{csw[5:0], X_im[12:0], X_re[12:0]}`` gives the channel
-LLRs
+Each NCP cell word ``{csw[5:0], X_im[12:0], X_re[12:0]}`` of block j gives the
+channel LLRs
 
-    lambda_I = clamp(rhu(csw x rhu(X_re, 7), 8), -3, 3),
-    lambda_Q = clamp(rhu(csw x rhu(X_im, 7), 8), -3, 3),
+    lambda_I = clamp(rhu(csw x rhu(X_re, 7), 8 - e_j), -3, 3),
+    lambda_Q = clamp(rhu(csw x rhu(X_im, 7), 8 - e_j), -3, 3),
 
-with csw taken as unsigned. A positive LLR favours bit 0. At unit channel gain
-(csw = 63) a clean cell gives rhu(63 x rhu(1448, 7), 8) = rhu(693, 8) = 3. The
-first rounding keeps the multiplier at 6 x 7 bits, and it is done as the cell
-word enters the unit. One multiplier serves both parts, I in the first cycle
-and Q in the second, which relies on NCP cells arriving at least two cycles
-apart.
+with csw taken as unsigned. A positive LLR favours bit 0. The block exponent
+e_j is the number of leading zeros of the 6-bit csw of the block's first cell
+(cell 48j of the symbol), at most 5. It is the largest shift that keeps that
+cell's csw x 2^e_j within 63, so the first cell's weight is brought to 32..63,
+and csw 0 and 1 both give 5. Every cell of the block, the first included, uses
+e_j.
+
+A clean cell has rhu(1448, 7) = 11 and gives these LLRs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - csw of the first cell
+     - e_j
+     - LLR of a clean first cell
+   * - 63
+     - 0
+     - rhu(693, 8) = 3
+   * - 32
+     - 0
+     - rhu(352, 8) = 1
+   * - 25 (L = 0.62)
+     - 1
+     - rhu(275, 7) = 2
+   * - 9 (low end of the received level range)
+     - 2
+     - rhu(99, 6) = 2
+   * - 1
+     - 5
+     - rhu(11, 3) = 1
+   * - 0
+     - 5
+     - 0
+
+We scale by block because csw follows the received power (see `Received
+level`_). With a fixed gain, as in rhu(csw x rhu(X, 7), 8), a clean cell reads
+0 below csw 12 (L = 0.42), inside the received level range, and every codeword
+of such a symbol is lost with its NCP. Since csw spans 1 to 63, any fixed gain
+leaves either the weak blocks with LLRs of 0 and 1 or the strong ones clamped
+at 3, and a clamped cell has lost the soft value that the decoder needs in
+noise. The min-sum decoder depends only on the ratios of the LLRs within a
+block, so a gain common to the block changes nothing but the quantization, and
+a power of two keeps it to a shift. The largest csw of a block would be the
+better reference, but cells are demapped as they arrive and the store keeps
+only their 3-bit LLRs, so the first cell stands in for it. On a cable channel
+the 48 neighbouring subcarriers of a block have weights close to each other. A
+later cell with a larger weight than the first one clamps at a smaller
+\|X\|, as every cell does at csw 63.
+
+A block whose first cell has csw 32 or more gets e_j = 0 and the plain
+weights. Over the received level range (csw 9 to 27) a clean first cell reads
+1 to 3. Below the range the decoder still gets a usable block down to a first
+cell of csw 1 (L = 0.088), although the weights of its cells then differ in
+steps of a factor of two. A cell with csw 0 gives zero LLRs. A block whose
+cells all have csw 0 converges at once to the all-zero word, so a symbol whose
+NCP cells all lie below L = 0.088 ends with status 1, because the CRC of zero
+payloads is not zero.
+
+The first rounding keeps the multiplier at 6 x 7 bits, and it is done as the
+cell word enters the unit. The exponent only moves the point of the final
+rounding (a shift of 8 down to 3), so the multiplier does not grow. One
+multiplier serves both parts, I in the first cycle and Q in the second, which
+relies on NCP cells arriving at least two cycles apart. A cell is the first of
+its block when the store's write position is at the start of a block or the
+symbol has just ended. Its exponent is then taken for its own I part and kept
+in a 3-bit register for the rest of the block.
 
 Decoder arithmetic
 ------------------
@@ -366,5 +426,10 @@ every ``ncp_`` beat, every result word, the count of ``ncp_error_event``,
 The cases cover B = 0, 1, 2, 5, 8 and 9, noisy cells, blocks flipped beyond
 repair, wrong CRCs, short symbols, cells early, late and spread in the symbol,
 blocks that need up to 31 iterations, back-to-back symbols and ``res_ready``
-high 20 to 100% of the time. ``make bad`` runs a case with one wrong expected
-bit and passes only when the testbench reports the failure.
+high 20 to 100% of the time. Three cases sit at low received levels: every
+cell at csw 9, the low end of the range (``b8_low``), csw 9 to 11 at a
+signal-to-noise ratio of 6 dB (``b8_low_noise``), and blocks whose weights
+cover every block exponent, some of them right after a short symbol
+(``b8_levels``). ``gen_cases.py`` stops if the model does not decode a symbol
+of these cases to the entries sent. ``make bad`` runs a case with one wrong
+expected bit and passes only when the testbench reports the failure.

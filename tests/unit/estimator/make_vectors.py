@@ -24,6 +24,12 @@ SCENARIOS = {
     "edgegap_4k": (False, 2, 3, "edgegap", 0.50, "unity", "none"),
     "edgegap_8k": (True, 2, 2, "edgegap", 0.50, "unity", "none"),
     "edgepair_4k": (False, 2, 2, "edgepair", 0.50, "unity", "none"),
+    "edgepair_8k": (True, 2, 2, "edgepair", 0.50, "unity", "none"),
+    "edgelimit_4k": (False, 3, 3, "edgelimit", 0.50, "random", "none"),
+    "edgelimit_8k": (True, 3, 2, "edgelimit", 0.50, "random", "none"),
+    "edgefar_4k": (False, 1, 2, "edgefar", 0.50, "unity", "none"),
+    "edgefar_8k": (True, 1, 2, "edgefar", 0.50, "unity", "none"),
+    "edgecount_4k": (False, 4, 2, "edgecount", 0.30, "unity", "none"),
     "restart_4k": (False, 3, 4, "edges", 0.30, "unity", "none"),
     "restart_8k": (True, 1, 3, "runs", 0.30, "random", "random"),
 }
@@ -62,6 +68,20 @@ def excluded_pattern(kind, count, rng):
     elif kind == "edgepair":
         for k in range(count):
             excluded[k] = 6 <= k < count - 6
+    elif kind == "edgelimit":
+        # the first valid slot above the late ones starts at subcarrier 31 (4K) or 32 (8K)
+        low, high, top = (24, 34, 12) if count == 8192 else (27, 32, 8)
+        for k in range(count):
+            excluded[k] = not (low <= k < high or k >= count - top)
+    elif kind == "edgefar":
+        low = 20
+        high = 32 if count == 8192 else 26
+        for k in range(count):
+            excluded[k] = not (low <= k < high or count - 32 <= k < count - 32 + high - low)
+    elif kind == "edgecount":
+        # 260 valid slots below the top edge, 4 modulo 256
+        for k in range(count):
+            excluded[k] = not (k < 4 or 1000 <= k < 1256 or k >= count - 8)
     elif kind == "all":
         excluded = [True] * count
     return excluded

@@ -3,11 +3,8 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${WORK:-$root/build/est}
-scenarios=${SCENARIOS:-"edges_4k runs_8k dense_4k pairs_8k sparse_4k gaps_8k allexcluded_4k wrap_4k edgegap_4k edgegap_8k restart_4k restart_8k"}
-# Listed miss: with valid slots only within 6 subcarriers of both band edges,
-# slot 0 of the second symbol depends on an update two cycles before it, so the
-# FIFO runs empty.
-misses=${MISSES:-"edgepair_4k"}
+scenarios=${SCENARIOS:-"edges_4k runs_8k dense_4k pairs_8k sparse_4k gaps_8k allexcluded_4k wrap_4k edgegap_4k edgegap_8k edgepair_4k edgepair_8k edgelimit_4k edgelimit_8k edgefar_4k edgefar_8k edgecount_4k restart_4k restart_8k"}
+misses=${MISSES:-""}
 taps=${TAPS:-8}
 mkdir -p "$work"
 

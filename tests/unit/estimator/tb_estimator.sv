@@ -123,6 +123,15 @@ module tb_estimator #(
     end
   end
 
+  // FIFO lead: fewest complete entries besides the head at a pop
+  int fifo_low = 32;
+
+  always @(posedge clk) begin
+    if (est_pop && int'(dut.u_fifo.stored_q) < fifo_low) begin
+      fifo_low = int'(dut.u_fifo.stored_q);
+    end
+  end
+
   // table port
   task automatic table_write(input int word, input logic [255:0] value);
     for (int i = 0; i < 8; i++) begin
@@ -282,7 +291,8 @@ module tb_estimator #(
       end
     end
 
-    $display("entries checked %0d, entry errors %0d, total errors %0d", beat, entry_errors, errors);
+    $display("entries checked %0d, entry errors %0d, total errors %0d, fewest stored entries at a pop %0d",
+             beat, entry_errors, errors, fifo_low);
     if (errors != 0) begin
       $fatal(1, "FAIL %s", vectors);
     end

@@ -2,7 +2,7 @@
 
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/ncp
-CASES := b8_noise b8_late b8_slow b2_mixed b5_flip b8_short b1 b0 b9
+CASES := b8_noise b8_late b8_slow b2_mixed b5_flip b8_short b1 b0 b9 b8_low b8_low_noise b8_levels
 SEED  := 1
 
 SOURCES := $(ROOT)/rtl/ncp_decoder.sv $(ROOT)/rtl/ncp_buffer.sv $(ROOT)/rtl/ncp_column.sv \

@@ -23,10 +23,11 @@ PERIOD = 8192
 BLOCK_CELLS = ncp.BLOCK_CELLS
 
 
-def cells_from_payloads(payloads, rng, snr_db, flips=0, gain=1.0):
+def cells_from_payloads(payloads, rng, snr_db, flips=0, gain=1.0, weights=None):
+    """Cell words; weights is a (lowest, highest) csw per block, else csw 40 to 63 (or extremes with gain)."""
     sigma = ncp.QPSK_LEVEL * math.sqrt(10 ** (-snr_db / 10)) if snr_db is not None else 0.0
     words = []
-    for payload in payloads:
+    for j, payload in enumerate(payloads):
         bits = ncp.encode_block(payload)
         for n in range(ncp.BLOCK_CELLS):
             values = []
@@ -35,7 +36,12 @@ def cells_from_payloads(payloads, rng, snr_db, flips=0, gain=1.0):
                 if rng.random() < flips:
                     level = -level
                 values.append(common.sat13(int(round(level + rng.gauss(0.0, sigma)))))
-            csw = rng.randrange(40, 64) if gain == 1.0 else rng.choice([0, 1, 31, 62, 63])
+            if weights is not None:
+                csw = rng.randint(*weights[j])
+            elif gain == 1.0:
+                csw = rng.randrange(40, 64)
+            else:
+                csw = rng.choice([0, 1, 31, 62, 63])
             words.append(common.cell_word(values[0], values[1], csw))
     return words
 
@@ -46,8 +52,8 @@ def slow_block(payload, rng, snr_db, iterations, tries):
     for _ in range(tries):
         words = cells_from_payloads([payload], rng, snr_db)
         llrs = []
-        for w in words:
-            llrs += list(ncp.demap(w))
+        for pair in ncp.channel_llrs(words):
+            llrs += list(pair)
         converged, decoded, run = ncp.decode_block(llrs, iterations)
         if converged and decoded == payload and (best is None or run > best[0]):
             best = (run, words)
@@ -61,17 +67,38 @@ def random_entries(rng, blocks):
     return [(rng.randrange(8192), rng.randrange(16)) for _ in range(count)]
 
 
+# csw 9 is the low end of the received level range (0.365 of full scale).
+# Each 'levels' block draws its weights from one window, c to 3c - 1, so that
+# every block exponent from 0 to 5 comes up and most blocks hold cells whose
+# own exponent differs from that of their first cell.
+LOW_WEIGHT = 9
+LEVEL_WINDOWS = [(1, 2), (2, 5), (4, 11), (8, 23), (16, 47), (32, 63)]
+
+
+def low_weights(rng, blocks, kind):
+    if kind == 'low':
+        return [(LOW_WEIGHT, LOW_WEIGHT)] * blocks
+    if kind == 'ripple':
+        return [(LOW_WEIGHT, LOW_WEIGHT + 2)] * blocks
+    return [rng.choice(LEVEL_WINDOWS) for _ in range(blocks)]
+
+
 def symbol(rng, blocks, kind, snr_db, iterations):
+    """Cell words of one symbol, and the entries sent for a kind that must decode (None otherwise)."""
     if ncp.max_entries(blocks) == 0:
-        return [cells_from_payloads([rng.getrandbits(48)], rng, snr_db)[0] for _ in range(48 * blocks)]
-    payloads = ncp.symbol_payloads(random_entries(rng, blocks), blocks)
+        return [cells_from_payloads([rng.getrandbits(48)], rng, snr_db)[0] for _ in range(48 * blocks)], None
+    entries = random_entries(rng, blocks)
+    payloads = ncp.symbol_payloads(entries, blocks)
+    if kind in ('low', 'ripple', 'levels'):
+        words = cells_from_payloads(payloads, rng, snr_db, weights=low_weights(rng, blocks, kind))
+        return words, [ncp.entry_payload(e) for e in entries]
     if kind == 'crc':
         payloads[-1] ^= 1 << rng.randrange(24)
     if kind == 'slow':
         words = []
         for payload in payloads:
             words += slow_block(payload, rng, snr_db, iterations, 16)
-        return words
+        return words, None
     gain = 2.9 if kind == 'extreme' else 1.0
     words = cells_from_payloads(payloads, rng, snr_db, gain=gain)
     if kind == 'flip':
@@ -80,7 +107,7 @@ def symbol(rng, blocks, kind, snr_db, iterations):
         words[48 * block:48 * (block + 1)] = bad
     if kind == 'short':
         words = words[:rng.choice([0, 1, 47, 48 * blocks - 1, rng.randrange(48 * blocks)])]
-    return words
+    return words, None
 
 
 def write_case(path, blocks, iterations, ready, seed, count, kinds, snr_db, timing, corrupt=False):
@@ -89,8 +116,10 @@ def write_case(path, blocks, iterations, ready, seed, count, kinds, snr_db, timi
     histogram = {}
     for r in range(count):
         kind = rng.choice(kinds)
-        words = symbol(rng, blocks, kind, snr_db, iterations)
+        words, sent = symbol(rng, blocks, kind, snr_db, iterations)
         status, entries = ncp.decode_symbol(words, blocks, iterations)
+        if sent is not None and (status, entries) != (0, sent):
+            raise SystemExit(f"symbol {r} ({kind}) does not decode: status {status}")
         histogram[status] = histogram.get(status, 0) + 1
         spacing = 2 if timing != 'spread' else rng.choice([2, 3, 5])
         span = spacing * max(len(words) - 1, 0) + 1
@@ -104,8 +133,7 @@ def write_case(path, blocks, iterations, ready, seed, count, kinds, snr_db, timi
         drop = int(rng.random() < 0.2)
         lines.append(f"Y {slot} {drop} {PERIOD} {offset} {spacing} {len(words)}")
         kept = BLOCK_CELLS * blocks if ncp.max_entries(blocks) else 0
-        for n, w in enumerate(words):
-            llr_i, llr_q = ncp.demap(w)
+        for n, (w, (llr_i, llr_q)) in enumerate(zip(words, ncp.channel_llrs(words))):
             lines.append(f"W {w:08x} {llr_i} {llr_q} {int(n < kept)}")
         beats = ncp.port_beats(status, entries)
         result = ncp.result_words(status, entries)
@@ -130,6 +158,9 @@ CASES = {
     'b0': (0, 8, 60, 4, ['ok'], None, 'early'),
     'b9': (9, 8, 60, 3, ['ok'], None, 'spread'),
     'b8_short': (8, 4, 20, 8, ['short', 'ok'], 8.0, 'late'),
+    'b8_low': (8, 8, 50, 6, ['low'], None, 'early'),
+    'b8_low_noise': (8, 8, 60, 8, ['ripple'], 6.0, 'spread'),
+    'b8_levels': (8, 8, 80, 10, ['levels', 'levels', 'short'], 9.0, 'early'),
 }
 
 
