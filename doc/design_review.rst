@@ -245,4 +245,39 @@ the RTL.
      - estimator unit bench ``edgepair_4k``, ``edgepair_8k``,
        ``edgelimit_4k``, ``edgelimit_8k``, ``edgefar_4k``, ``edgefar_8k``,
        ``edgecount_4k`` at TAPS 8, 12 and 16; bench run with the edge pattern
+   * - D4
+     - The top-level bench read the estimate table only after scattered-pilot
+       phases 0 to 3 of the period of 128, never moved the ``cfg_clk`` phase
+       against ``clk``, and never left more than one idle cycle between FFT
+       symbols. A lost write-back at a later phase, a crossing that fails at
+       one phase, and faults that depend on the parity of the subcarrier
+       cycles went unseen (an inverted bit of the received-symbol count
+       passed every run for that last reason).
+     - medium
+     - The overrun run is one period of 128 symbols from one start, whose
+       band holds each phase twice, and the table is read back at phase 127.
+       The registers run repeats register, profile-table and estimate-table
+       accesses at eight ``cfg_clk`` phases across the ``clk`` period and
+       checks their answer times. Five runs leave 0 to 250 idle cycles after
+       each symbol, while the workload keeps its back-to-back throughput
+       figure.
+     - ``test=overrun``, ``test=registers``, ``test=loadings``,
+       ``test=mode8k``, ``test=workload_ncp``, ``test=sweep``
+   * - D5
+     - Five mutants of the ninth pass's sign-off run survived every bench
+       run: the estimate SRAMs' table grant stuck at 1, the demapper split
+       stage's idle flag stuck at 1, the reset value of the NCP decoder's
+       iteration count, the reset value of an estimator lane's operand
+       valid, and an inverted bit of the deinterleaver's received-symbol
+       count.
+     - low
+     - The registers run requires an estimate-table command to be answered
+       at least one ``cfg_clk`` cycle after a register read, which the early
+       grant breaks, and the gaps between symbols expose the count bit. The
+       iteration count and the operand valid change no output, and the
+       split-stage flag shows only as one cycle of ``STATUS.drained`` after a
+       halt, which about 32 drains would be needed to catch. The
+       verification plan gives each argument, and the flag stays uncaught.
+     - ``test=registers``, ``test=loadings``, ``test=mode8k``; mutants
+       29 of 30 and 18 of 20 on be5a785's RTL
 

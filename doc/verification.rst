@@ -53,7 +53,10 @@ The bench reads the files with ``$readmemh``.
 
 Most cases exclude all subcarriers outside a band of a few hundred, so the
 files stay small and only the estimate words of the band are loaded. The two
-workload cases use the full band.
+workload cases use the full band. The generator asserts what a case is built
+to show (for example the NCP status of each symbol, or that every scattered
+pilot of the overrun case moves its slot), so a model change that takes a case
+away from its purpose stops ``make vectors``.
 
 Bench operation
 ===============
@@ -61,13 +64,18 @@ Bench operation
 ``clk`` runs at the ``+period_ns`` that the run is given, and ``cfg_clk`` at
 4.0 ns with its edges at whole nanoseconds from 3 ns on. At the 1 ns core
 period they fall on falling edges of ``clk``, so no ``cfg_clk`` edge meets a
-rising one and the simulator needs no time steps for ``cfg_clk`` alone. Inputs
-change on falling edges and outputs are sampled on rising edges. The register
+rising one and the simulator needs no time steps for ``cfg_clk`` alone. The
+registers run moves the ``cfg_clk`` phase in eight steps of an eighth of the
+``clk`` period, once through the whole period, and ends on the grid again.
+Inputs change on falling edges and outputs are sampled on rising edges. The register
 port is the exception. There the bench samples ``cfg_ack`` on the falling edges
 of ``cfg_clk`` at which it drives the port, so ``cfg_req`` falls, and the next
 request rises, on the edge that sees ``cfg_ack`` change. The FFT input sends
 one subcarrier every two cycles with random values on ``fft_re`` and ``fft_im``
-in the idle cycles. The memory model holds the 2^18 words of the region, takes
+in the idle cycles. In the runs with gaps, each symbol is followed by extra
+idle cycles taken in turn from the list 1, 6, 3, 0, 17, 2, 250, 5, 64, 9. An odd
+gap moves the subcarriers of the next symbol to the other parity of ``clk``
+cycles. The memory model holds the 2^18 words of the region, takes
 one write and one read a cycle, and returns reads in order after a latency that
 is fixed per run or drawn from 2 to 8 cycles per read.
 
@@ -96,6 +104,15 @@ Checks made in every run:
 * a watchdog ends the run after 2,000,000 cycles or 300,000 cycles without
   progress.
 
+In the registers run, at every ``cfg_clk`` phase step, a register read must be
+answered 6 or 7 ``cfg_clk`` cycles after ``cfg_req`` (interface description,
+Register port). The bank's table request leaves a flop in the cycle after its
+decode, and the estimator's table port answers a commit four cycles after the
+request and a load five (specification, Register bank and Estimator, Table
+port). An estimate-table command therefore waits at least five ``clk`` cycles
+longer than a register read, more than a ``cfg_clk`` period, and must be
+answered at least one ``cfg_clk`` cycle later than the read at the same phase.
+
 A run passes when its last line is ``BENCH PASS``. The first failed check
 prints ``BENCH FAIL`` with its reason and ends the run.
 
@@ -116,19 +133,25 @@ Runs
        and fails below 500.
      - R13
    * - ``+test=workload_ncp``
-     - The same with eight NCP blocks (seven entries per symbol), so the
-       figure is taken at a second NCP load.
+     - Nine full-band 4K symbols with eight NCP blocks (seven entries per
+       symbol) and gaps, ``llr_ready`` high, read latency 8. The LLR output
+       must follow the input: the time between the last LLRs of data symbols 1
+       and 7 may exceed the time between the ends of the received symbols that
+       complete them by at most 600 cycles. No figure is printed.
      - R13
    * - ``+test=mode8k``
-     - Five 8K symbols at depth 3 with a notch, continual pilots and PLC, read
-       latency 2, estimate table compared after the run.
+     - Five 8K symbols at depth 3 with a notch, continual pilots and PLC,
+       gaps, read latency 2, estimate table compared after the run.
      -
    * - ``+test=loadings``
      - Every bit loading 0 to 12 in each of the four profiles, codes 13 to 15
        in profiles 1 to 3, exclusion runs of 1 to 17 subcarriers at word
-       boundaries and band edges, continual pilots and PLC, depth 4, estimate
-       table compared after the run. Then two symbols on a flat channel whose
-       real part is negative, with filter coefficients that sum to four times
+       boundaries and band edges, continual pilots and PLC, depth 4, gaps,
+       estimate table compared after the run. At depth 4 the cell write count
+       of the first three symbols depends on the symbol number, and the odd
+       gaps make those symbols start on either parity of ``clk``. Then two
+       symbols on a flat channel whose real part is negative, with filter
+       coefficients that sum to four times
        unity (8192), so the smoothed estimates saturate at -32768 and 32767 in
        both parts before the equalizer. The generator checks that a slot
        reaches -32768 in both parts.
@@ -144,9 +167,13 @@ Runs
        does not converge (status 3). Last, two symbols decoded with an
        iteration limit of 1 in which every imaginary part that carries a 1 is
        equalized to 128c + 63, one below the rounding point of rhu(X, 7),
-       with a channel LLR of -1. Each of their blocks converges in its first
-       iteration only if that rounding is exact.
-     - R7
+       with a channel LLR of -1 at its block's scaling. Each of their blocks converges in its first
+       iteration only if that rounding is exact. Then two cases of four blocks
+       near the low end of the received level range (0.365 of full scale,
+       ``csw`` 9), with the weakest subcarrier in use at 0.375 and no noise,
+       and at 0.40 with noise of 0.3 of the cell amplitude per part on the NCP
+       cells. Every block must decode (status 0).
+     - R7, D2
    * - ``+test=stalls``
      - Random read latency of 2 to 8 cycles, ``llr_ready`` random at 60%, and
        ``llr_ready`` low for three symbol periods in mid-traffic. Every beat
@@ -156,37 +183,49 @@ Runs
        for ``drained`` as in every case.
      - R2
    * - ``+test=overrun``
-     - ``llr_ready`` low from the start of a 70-symbol run until symbol 65 has
-       arrived. The received stream must be the expected per-symbol streams in
-       order with whole symbols missing, the first missing one must be symbol
-       63 (the first that finds the ring of 63 slots full), the missing ones
-       must be consecutive and followed by a complete symbol, and
-       ``OVERRUN_COUNT`` and ``STATUS.overrun`` must match.
-     - R2
+     - ``llr_ready`` low from the start of a 128-symbol run with gaps until
+       symbol 65 has arrived. The received stream must be the expected
+       per-symbol streams in order with whole symbols missing, the first
+       missing one must be symbol 63 (the first that finds the ring of 63 slots
+       full), the missing ones must be consecutive and followed by a complete
+       symbol, and ``OVERRUN_COUNT`` and ``STATUS.overrun`` must match. The run
+       passes every scattered-pilot phase once. Its band of 256 subcarriers
+       holds each phase twice, its continual pilots sit at all eight slot
+       positions of an estimate word, and every scattered pilot of the run
+       moves its slot, with no later pilot of the run on that slot. The
+       estimate table is compared after the halt, at phase 127, so a lost
+       write-back at any phase of the period shows there.
+     - R2, R9, C2
    * - ``+test=registers``
      - Reset values, writable bits, refused accesses (read-only, unmapped,
-       ``TAP_COEF`` 12). During traffic with profiles A (0) and B (2), where
-       every symbol starts with a codeword of B: locked registers, a mark
+       ``TAP_COEF`` 8). Then the ``cfg_clk`` phase steps, each with an ``ID``
+       read, ``TAP_COEF`` and ``FI_KEY`` written and read back, a refused
+       write, ``STATUS``, a profile word committed and read back, and two
+       estimate commits and a load with the loaded word read back, all answer
+       times checked as above. During traffic with profiles A (0) and B (2),
+       where every symbol starts with a codeword of B: locked registers, a mark
        write, a commit to the enabled B and every estimate access are refused,
        a profile word reads back. Then B is disabled, the bench waits for the
        sampled enable to drop and rewrites B. Each data symbol must match
        either the stream with B or the one without it, never returning to B,
        and ``SKIPPED_CODEWORDS`` must count B's codewords. After the halt,
-       profile 0 and the new B read back, an estimate word written while
-       halted reads back equal, and a second case runs B with its new bit
-       loading without reloading it.
+       profile 0, the new B and the estimate word of the refused writes read
+       back, an estimate word written while halted reads back equal, and a
+       second case runs B with its new bit loading without reloading it.
      - R1, R8
    * - ``+test=core_reset``
      - A 20-cycle core reset in mid-traffic with ``llr_ready`` low and a beat
-       waiting, then the tables compared and the first three symbols of the
-       case replayed. Core reset pulses of 2 and 4 cycles in mid-traffic at
-       read latency 8, each followed by a check that nothing leaves the slice
-       and the same replay. Sixteen table commits, estimate and profile words
-       on both SRAMs of each pair, with a core reset 2 to 32 cycles after
-       ``cfg_req`` rises: a commit answered without ``cfg_error`` must be in
-       the table, one answered with it may be in the table or not, and at the
-       end every known word of all four SRAMs is compared, estimate and profile
-       word 0 included. After every reset an access is raised in the first
+       waiting, then core reset pulses of 2 and 4 cycles in mid-traffic at read
+       latency 8, each followed by a check that nothing leaves the slice. The
+       traffic after each reset that cut a run starts without another reset,
+       so it replays the case from the kept tables, and after the last cut the
+       first three symbols are played to the end with the counters checked.
+       Sixteen table commits, estimate and profile words on both SRAMs of each
+       pair, with a core reset 2 to 32 cycles after ``cfg_req`` rises: a commit
+       answered without ``cfg_error`` must be in the table, one answered with
+       it may be in the table or not, and at the end every known word of all
+       four SRAMs is compared, estimate and profile word 0 included. That
+       comparison also covers the tables across the three cuts. After every reset an access is raised in the first
        cycle and must be answered normally (after the 2- and 4-cycle pulses
        ``cfg_error`` is accepted, because the bridge may not have seen so short
        a reset).
@@ -200,31 +239,100 @@ Runs
        stay bit-exact throughout.
      -
    * - ``+test=sweep``
-     - Four cases of 1 to 4 symbols, each from a fresh start, so the last
-       symbol of case p has scattered-pilot phase p. Continual pilots sit at
-       all eight slot positions of an estimate word. The estimate table is
-       compared with the model after each case.
-     - R9
+     - Two cases of 1 and 4 symbols with gaps, each from a fresh start, so
+       their last symbols have scattered-pilot phases 0 and 3. Continual pilots
+       sit at all eight slot positions of an estimate word. The estimate table
+       is compared with the model after each case. Then three back-to-back
+       symbols whose only valid slots are subcarriers 0 to 5 and 4090 to 4095,
+       so the filter of slots 2 to 5 reaches across the excluded middle into
+       the top 32 subcarriers. Every symbol has too few cells for its two NCP
+       blocks (status 2), and the estimate table is compared after the run.
+     - R9, D3
+
+Mutants
+=======
+
+The mutant check of the sign-off run draws 30 mutants over all modules and 20
+in control logic. In the ninth pass's whole sign-off run it left five
+survivors. Two of them now fail a run, and the other three are explained
+below. With the present bench on the RTL of be5a785, a sign-off run of the
+function checks alone (design, bench, coverage and mutants) caught 29 of 30 and
+18 of 20, with mutants 9, 105 and 110 left, and its runs reached 99.3% of the
+lines and 98.1% of the branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Mutant
+     - What it changes at the ports
+     - Outcome
+   * - ``rtl/estimator.sv``: the estimate SRAMs' table grant stuck at 1
+     - After an estimate commit the table port's done flag stays high, so the
+       next estimate-table command is answered in the cycle after the bank
+       asks, before its SRAM access and one ``clk`` cycle later than a
+       register read instead of five or six.
+     - fails ``+test=registers`` (answer time at the first phase step)
+   * - ``rtl/demap_split.sv``: the split stage's idle flag stuck at 1
+     - ``STATUS.drained`` reads 1 for one cycle while the last cell of a
+       symbol is in the split stage, after a halt and only when the symbol's
+       last slot position is void.
+     - not caught (see `Limits of the plan`_)
+   * - ``rtl/ncp_decoder.sv``: bit 0 of the iteration count's reset value
+       inverted
+     - Nothing. The decoder enters its decode state only from its load state,
+       which clears the count. Before that the count only chooses the previous
+       message at the check units, which are clocked during a reset and while
+       decoding. The stale values that a reset leaves in them reach no output,
+       because the pipeline's valid bits mask the first results and the first
+       iteration of a block reads zero instead of the message store.
+     - no test possible
+   * - ``rtl/est_lane.sv``: lane 3's operand valid reset to 1
+     - Nothing. After the smoothing reset the lane's operand and coefficient
+       registers are zero, so the extra valid forms zero products into a sum
+       register that is already zero, and the sum's valid stays low because
+       the operand phase is 0.
+     - no test possible
+   * - ``rtl/dil_write.sv``: bit 4 of the received-symbol count inverted
+     - The hold path reads the inverted bit too, so the bit toggles in every
+       cycle without an arriving symbol and the count is right on one parity
+       of cycles only. With one idle cycle between subcarriers it is right at
+       every subcarrier. After an odd gap between symbols the first D - 1
+       symbols write cells of negative data symbols, and some later symbols
+       leave cells out.
+     - fails ``+test=loadings`` and ``+test=mode8k`` (cell write count)
 
 Limits of the plan
 ==================
 
-The sweep covers scattered-pilot phases 0 to 3 and not the full period of 128,
-because estimate words can be read only while the slice is halted, a halt
-restarts the phase at 0, and reaching phase p therefore costs p + 1 symbols.
-The continual pilots put a pilot on every slot position of a word in every
-symbol, which is the case that the phase sweep is meant to reach.
+Estimate words can be read only while the slice is halted, and a halt
+restarts the scattered-pilot phase at 0, so reading the table at phase p costs
+p + 1 symbols. The table is therefore read at phases 0, 3 and 127 only. The
+phases between are checked through the table at the end of the period, where
+each scattered pilot's update still stands, and through the LLRs of the
+symbols that follow it.
 
 The overrun run must fill the ring of 63 slots of 4096 cells at the input rate
-before the first drop, which takes about 524,000 cycles, and the back end then
-reads the held slots at one word a cycle. This run alone takes about 810,000
-cycles, close to a third of the simulated time of all runs.
+before the first drop, which takes about 524,000 cycles, and the whole period
+of 128 symbols takes about 1,050,000 cycles at the input. The back end reads
+the held slots at one word a cycle and has caught up by the last symbol. This
+run alone takes about 1,090,000 cycles, more than a third of the 2.9 million
+cycles of all runs.
 
 The final hold of the stalls run keeps the LLR output register full, so it
 checks ``drained`` against a demapper that forgets its output beat (that
 fault makes the run fail) but not against one that forgets a cell in its
-codeword split stage alone. Such a cell is held for at most one cycle while
-the later stages are empty, which a register read cannot catch reliably.
+codeword split stage alone. Such a cell is held for one cycle while the later
+stages are empty. After a halt that happens only at the end of a data symbol
+whose last slot position is void, and then ``STATUS.drained`` would read 1 for
+that one cycle. A register read samples ``drained`` once per access, every 32
+``clk`` cycles or so, so a run that must catch it needs about 32 drains of one
+symbol each at different offsets, about 420,000 cycles or an eighth of the
+bench's time. The bench has no such run.
+
+The register port is checked at eight ``cfg_clk`` phases while the slice is
+halted. During traffic ``cfg_clk`` keeps its phase on the falling edges of
+``clk``.
 
 Scan, gate-level and four-state simulations are separate checks and are not
 part of this bench.

@@ -6,7 +6,7 @@ module demod_tb;
   localparam int MaxSamples = 131072;
   localparam int MaxBeats = 131072;
   localparam int MaxNcpBeats = 8192;
-  localparam int MaxSymbols = 80;
+  localparam int MaxSymbols = 160;
   localparam int MaxConfig = 64;
   localparam int Words = 512;
 
@@ -123,7 +123,8 @@ module demod_tb;
   // clocks
   // At the 1 ns core period every cfg_clk edge falls on a falling edge of clk,
   // so no cfg_clk edge meets a rising one, and the simulator spends no time
-  // steps of its own on cfg_clk.
+  // steps of its own on cfg_clk. Only the phase steps of the registers run
+  // leave that grid for a while.
   real period_ns = 1.0;
   string test_name = "";
   int seed = 1;
@@ -133,9 +134,23 @@ module demod_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A phase step lengthens the next low phase of cfg_clk once.
+  real cfg_shift_ns = 0.0;
+
+  task automatic shift_cfg_clk(real delay_ns);
+    cfg_shift_ns = delay_ns;
+    wait (cfg_shift_ns == 0.0);
+  endtask
+
   initial begin
     #(1.0);
-    forever #(2.0) cfg_clk = ~cfg_clk;
+    forever begin
+      #(2.0) cfg_clk = ~cfg_clk;
+      if (!cfg_clk && cfg_shift_ns != 0.0) begin
+        #(cfg_shift_ns);
+        cfg_shift_ns = 0.0;
+      end
+    end
   end
 
   longint cycle = 0;
@@ -560,7 +575,8 @@ module demod_tb;
   int  fft_symbols_sent = 0;
   bit  fft_busy = 1'b0;
   bit  fft_stop = 1'b0;
-  int  fft_gap = 0;
+  bit  gaps_on = 1'b0;
+  realtime symbol_end_time [MaxSymbols];
 
   task automatic send_symbol(int r);
     int start;
@@ -584,16 +600,25 @@ module demod_tb;
       fft_re = 16'($urandom);
       fft_im = 16'($urandom);
     end
+    symbol_end_time[r] = $realtime;
     fft_symbols_sent++;
     progress();
   endtask
+
+  // Idle cycles after each symbol, cycled through a run; odd counts move the
+  // subcarrier cycles of the next symbol to the other clock parity.
+  localparam int GapPattern [10] = '{1, 6, 3, 0, 17, 2, 250, 5, 64, 9};
+
+  function automatic int symbol_gap(int r);
+    return gaps_on ? GapPattern[r % 10] : 0;
+  endfunction
 
   task automatic send_symbols(int first, int count);
     fft_busy = 1'b1;
     for (int r = first; r < first + count && r < received_count; r++) begin
       if (fft_stop) break;
       send_symbol(r);
-      repeat (fft_gap) @(negedge clk);
+      repeat (symbol_gap(r)) @(negedge clk);
     end
     fft_busy = 1'b0;
   endtask
@@ -622,6 +647,7 @@ module demod_tb;
   // The port is sampled on falling edges, half a cycle after cfg_ack moves, so
   // that the request can fall, and the next one rise, on the edge that sees it.
   realtime port_free_time = -1.0;
+  int      ack_wait;
 
   task automatic cfg_access(input logic write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] read_value, output logic error);
@@ -637,6 +663,7 @@ module demod_tb;
       waited++;
       if (waited > 4000) fail($sformatf("no cfg_ack for %s of 0x%03x", write ? "write" : "read", address));
     end while (!cfg_ack);
+    ack_wait = waited;
     read_value = cfg_rdata;
     error = cfg_error;
     cfg_req = 1'b0;
@@ -872,6 +899,8 @@ module demod_tb;
   endtask
 
   // runs
+  localparam int MaxLag = 600;
+
   task automatic print_throughput();
     realtime span;
     longint figure;
@@ -888,6 +917,25 @@ module demod_tb;
     print_throughput();
   endtask
 
+  // With gaps between symbols the input sets the pace, so over the measured
+  // symbols the LLR output may lag the input by at most MaxLag cycles instead
+  // of reaching a fixed rate.
+  task automatic test_workload_gaps(string name);
+    realtime output_span;
+    realtime input_span;
+    int last;
+    gaps_on = 1'b1;
+    play_case(name, 8, 8);
+    last = data_count - 1;
+    output_span = last_beat_time[last] - last_beat_time[1];
+    input_span = symbol_end_time[last + interleaver_depth - 1] - symbol_end_time[interleaver_depth];
+    $display("%s: data symbols 1 to %0d, output span %0.1f ns, input span %0.1f ns", name, last, output_span,
+             input_span);
+    if (output_span > input_span + MaxLag * period_ns) begin
+      fail($sformatf("%s: the LLR output falls behind the input by %0.1f ns", name, output_span - input_span));
+    end
+  endtask
+
   task automatic test_plain(string name, int latency_low, int latency_high);
     play_case(name, latency_low, latency_high);
     check_estimates_after({name, ", estimate table after the run"});
@@ -898,13 +946,27 @@ module demod_tb;
     play_case("ncp_failures", 3, 6);
     play_case("ncp_marginal", 2, 8);
     play_case("ncp_ties", 4, 4);
+    test_ncp_low();
   endtask
 
+  // NCP blocks whose weakest subcarrier is at the low end of the received level range
+  task automatic test_ncp_low();
+    play_case("ncp_low_clean", 3, 3);
+    play_case("ncp_low_noise", 2, 8);
+  endtask
+
+  localparam int SweepPhases [2] = '{0, 3};
+
   task automatic test_sweep();
-    for (int p = 0; p < 4; p++) begin
-      play_case($sformatf("sweep%0d", p), 2, 8, p == 0);
-      check_estimates_after($sformatf("sweep, estimate table after phase %0d", p));
+    gaps_on = 1'b1;
+    foreach (SweepPhases[i]) begin
+      play_case($sformatf("sweep%0d", SweepPhases[i]), 2, 8, i == 0);
+      check_estimates_after($sformatf("sweep, estimate table after phase %0d", SweepPhases[i]));
     end
+
+    // back to back, where the top slots' words are final latest
+    gaps_on = 1'b0;
+    test_plain("band_edges", 2, 8);
   endtask
 
   task automatic test_stalls();
@@ -955,13 +1017,16 @@ module demod_tb;
   endtask
 
   // The back end is held from the start, so the ring fills and the first
-  // symbol to be dropped is the one that would reuse the slot of symbol 0.
+  // symbol to be dropped is the one that would reuse the slot of symbol 0. The
+  // case runs a whole scattered-pilot period, and the table is read back at
+  // phase 127.
   task automatic test_overrun();
     int drops;
     load_case("overrun");
     reset_core(6);
     settle_core();
     memory.set_latency(4, 4);
+    gaps_on = 1'b1;
     configure(1'b1);
     arm_llr(1'b1);
     arm_ncp(1'b0);
@@ -987,6 +1052,64 @@ module demod_tb;
     if (missing_list[drops - 1] + 1 >= data_count) fail("overrun: no symbol follows the dropped ones");
     halt_run();
     check_counters("overrun", drops);
+    check_estimates_after("estimate table after a whole scattered-pilot period");
+  endtask
+
+  // Register traffic with the cfg_clk phase stepped across the clk period
+  // An estimate-table command waits four or five clk cycles for the table port,
+  // so its cfg_ack comes at least one cfg_clk cycle after that of a register
+  // read at the same phase. The last step brings the edges back onto falling
+  // edges of clk.
+  localparam int CfgPhaseSteps = 8;
+
+  task automatic test_cfg_phases();
+    logic [31:0] value;
+    logic [255:0] word;
+    logic [255:0] read_word;
+    int read_wait;
+    int load_wait;
+    int estimate_word;
+    estimate_word = int'(estimate_list[0][264:256]);
+    for (int step = 0; step < CfgPhaseSteps; step++) begin
+      string what;
+      what = $sformatf("cfg_clk phase step %0d", step);
+      shift_cfg_clk(period_ns / CfgPhaseSteps);
+
+      // plain accesses
+      reg_expect(RegId, 32'hFFFF_FFFF, IdValue, what);
+      read_wait = ack_wait;
+      if (read_wait < 6 || read_wait > 7) fail($sformatf("%s: cfg_ack after %0d cfg_clk cycles", what, read_wait));
+      value = $urandom;
+      reg_write(RegTapCoef + 12'(step % Taps), value);
+      reg_write(RegFiKey, ~value);
+      reg_expect(RegTapCoef + 12'(step % Taps), 32'hFFFF_FFFF, value & 32'hFFF, what);
+      reg_expect(RegFiKey, 32'hFFFF_FFFF, ~value & 32'h1FFF, what);
+      reg_write_refused(RegId, value);
+      reg_expect(RegStatus, 32'h0000_00FF, 32'h2, what);
+
+      // profile word
+      word = {8{$urandom}};
+      table_store(1'b1, 128 + step, word);
+      profile_image[128 + step] = word;
+      table_check(1'b1, 128 + step, what);
+
+      // estimate word, a commit and a load after a commit
+      word = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      table_store(1'b0, estimate_word, word);
+      if (ack_wait <= read_wait) fail($sformatf("%s: estimate commit answered after %0d cycles", what, ack_wait));
+      table_store(1'b0, estimate_word, ~word);
+      if (ack_wait <= read_wait) fail($sformatf("%s: later estimate commit answered after %0d cycles", what, ack_wait));
+      reg_write(RegTableCmd, 32'h0);
+      load_wait = ack_wait;
+      if (load_wait <= read_wait) fail($sformatf("%s: estimate load answered after %0d cycles", what, load_wait));
+      for (int i = 0; i < 8; i++) reg_read(RegTableData + 12'(i), read_word[32*i +: 32]);
+      if (read_word != ~word) fail($sformatf("%s: estimate word reads %064x, expected %064x", what, read_word, ~word));
+      word_register[0] = read_word;
+      $display("%s: register read answered after %0d cfg_clk cycles, estimate load after %0d", what, read_wait,
+               load_wait);
+    end
+    reg_write(RegFiKey, 32'h0);
+    for (int i = 0; i < Taps; i++) reg_write(RegTapCoef + 12'(i), 32'h0);
   endtask
 
   // Profile B is disabled and rewritten while symbols carrying A and B run.
@@ -1027,6 +1150,7 @@ module demod_tb;
     reg_expect(RegNcpConfig, 32'hFFFF_FFFF, 32'h1F0F, "NCP_CONFIG writable bits");
     reg_write(RegTapCoef + 12'(Taps - 1), 32'hFFFF_FABC);
     reg_expect(RegTapCoef + 12'(Taps - 1), 32'hFFFF_FFFF, 32'h0000_0ABC, "last TAP_COEF writable bits");
+    test_cfg_phases();
 
     configure(1'b1);
     for (int i = 0; i < config_count; i++) begin
@@ -1084,7 +1208,8 @@ module demod_tb;
     for (int i = 0; i < rewrite_count; i++) table_check(1'b1, int'(rewrite[i][264:256]), "rewritten profile B");
     for (int w = 0; w < 64; w++) table_check(1'b1, w, "profile 0 after refused mark writes");
 
-    check_estimates_after("estimate table after the refused writes");
+    estimate_image[estimate_word] = estimate_after[0][255:0];
+    table_check(1'b0, estimate_word, "estimate word after the refused writes");
 
     // estimate writes while halted read back equal
     word_value = {8{32'h1357_9BDF}} ^ estimate_image[estimate_word];
@@ -1110,9 +1235,11 @@ module demod_tb;
     reg_expect(RegId, 32'hFFFF_FFFF, IdValue, {what, ", second access after reset"});
   endtask
 
-  task automatic start_traffic(int latency);
-    reset_core(6);
-    settle_core();
+  task automatic start_traffic(int latency, bit reset = 1'b1);
+    if (reset) begin
+      reset_core(6);
+      settle_core();
+    end
     memory.set_latency(latency, latency);
     configure(1'b0);
     arm_llr(1'b0);
@@ -1153,7 +1280,7 @@ module demod_tb;
     full_data = data_count;
     full_errors = expected_ncp_errors;
     limit_case(3);
-    start_traffic(8);
+    start_traffic(8, !traffic_cut);
     send_symbols(0, received_count);
     finish_traffic(what);
     received_count = full_received;
@@ -1260,6 +1387,8 @@ module demod_tb;
              value == new_value ? "written" : "unchanged");
   endtask
 
+  localparam int CutWidths [3] = '{20, 2, 4};
+
   task automatic test_core_reset();
     logic [255:0] pattern;
     load_case("reset_static");
@@ -1267,27 +1396,18 @@ module demod_tb;
     settle_core();
     configure(1'b1);
 
-    // mid-traffic with llr_ready low, then a clean replay from the kept tables
-    start_traffic(8);
-    fork
-      send_symbols(0, received_count);
-      cut_traffic(20, 1'b1, "reset with llr_ready low");
-    join
-    reset_core(6);
-    settle_core();
-    check_known_tables("tables after a reset in mid-traffic");
-    replay("replay after the reset");
-
-    // short pulses at the longest read latency
-    for (int width = 2; width <= 4; width += 2) begin
-      start_traffic(8);
+    // Mid-traffic with llr_ready low, then short pulses at the longest read
+    // latency. Each run after a reset that cut traffic starts without another
+    // reset, so it replays the case from the kept tables.
+    traffic_cut = 1'b0;
+    foreach (CutWidths[i]) begin
+      start_traffic(8, !traffic_cut);
       fork
         send_symbols(0, received_count);
-        cut_traffic(width, 1'b0, $sformatf("pulse of %0d cycles", width));
+        cut_traffic(CutWidths[i], i == 0, $sformatf("reset of %0d cycles", CutWidths[i]));
       join
-      if (!traffic_cut) continue;
-      replay($sformatf("replay after a pulse of %0d cycles", width));
     end
+    replay("replay after the last reset");
 
     // resets across the phases of a table commit
     pattern = {8{32'hA5C3_0F96}};
@@ -1387,9 +1507,13 @@ module demod_tb;
     reset_both();
     case (test_name)
       "workload": test_workload("workload");
-      "workload_ncp": test_workload("workload_ncp");
-      "mode8k": test_plain("mode8k", 2, 2);
+      "workload_ncp": test_workload_gaps("workload_ncp");
+      "mode8k": begin
+        gaps_on = 1'b1;
+        test_plain("mode8k", 2, 2);
+      end
       "loadings": begin
+        gaps_on = 1'b1;
         test_plain("loadings", 5, 5);
         test_plain("saturation", 3, 3);
       end
@@ -1400,6 +1524,8 @@ module demod_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "sweep": test_sweep();
+      "ncp_low": test_ncp_low();
+      "band_edges": test_plain("band_edges", 2, 8);
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (!failed) $display("BENCH PASS");

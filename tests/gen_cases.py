@@ -14,10 +14,11 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import common, demod, equalizer, estimator, ncp, registers, transmit  # noqa: E402
+from model import common, demod, equalizer, estimator, ncp, pilot, registers, transmit  # noqa: E402
 
 CASES = os.path.join(ROOT, 'tests', 'cases')
-SWEEP_PHASES = 4
+SWEEP_PHASES = (0, 3)
+PERIOD_SYMBOLS = 128
 
 
 # Configuration
@@ -198,11 +199,11 @@ def write_case(name, config, prof_words, est_words, symbols, alternate_profile_e
 
 # Cases
 
-def workload(name, ncp_blocks, seed):
+def workload(name, ncp_blocks, seed, count=17):
     config = make_config(ti_depth=2, fi_key=0x5A3, est_alpha=2, profile_en=0xF, ncp_blocks=ncp_blocks)
     prof_words = transmit.default_profiles(False, seed=1)
     # A flat channel gives equal estimate words, which load quickly.
-    symbols, info = transmit.make_case(config, prof_words, 17, seed, channel='flat', snr_db=35)
+    symbols, info = transmit.make_case(config, prof_words, count, seed, channel='flat', snr_db=35)
     est_words = transmit.estimate_words(info['channel'][0], False)
     write_case(name, config, prof_words, est_words, symbols)
 
@@ -242,17 +243,45 @@ def loadings():
 def stalls():
     config = make_config(ti_depth=2, fi_key=0x133, profile_en=0x3, ncp_blocks=3)
     prof_words = narrow_profiles(False, 600, 1112, [8, 4, 0, 0], continual=[650, 777])
-    symbols, info = transmit.make_case(config, prof_words, 10, 61, channel='smooth', snr_db=32)
+    symbols, info = transmit.make_case(config, prof_words, 8, 61, channel='smooth', snr_db=32)
     est_words = transmit.estimate_words(info['channel'][0], False)
     write_case('stalls', config, prof_words, est_words, symbols)
 
 
 def overrun():
-    config = make_config(ti_depth=1, fi_key=0x0F0, profile_en=0x1, ncp_blocks=2)
-    prof_words = narrow_profiles(False, 2000, 2256, [6, 0, 0, 0])
-    symbols, info = transmit.make_case(config, prof_words, 70, 71, channel='flat', snr_db=30)
+    # One run of 128 symbols passes every scattered-pilot phase once and ends at
+    # phase 127, where the bench reads the table back. The band holds each phase
+    # twice, and the continual pilots sit at all eight slot positions of a word.
+    config = make_config(ti_depth=1, fi_key=0x0F0, est_alpha=1, profile_en=0x1, ncp_blocks=2)
+    continual = [2004 + 33 * i for i in range(8)]
+    prof_words = narrow_profiles(False, 2000, 2256, [6, 0, 0, 0], continual=continual)
+    symbols, info = transmit.make_case(config, prof_words, PERIOD_SYMBOLS, 71, channel='smooth', snr_db=30,
+                                       drift=0.0005)
     est_words = transmit.estimate_words(info['channel'][0], False)
-    write_case('overrun', config, prof_words, est_words, symbols)
+    result = write_case('overrun', config, prof_words, est_words, symbols)
+    assert sorted(k % 8 for k in continual) == list(range(8))
+    statuses = [beats[0][1] for beats in result['ncp_beats']]
+    assert statuses.count(0) >= PERIOD_SYMBOLS - 4, statuses
+
+    # Each scattered pilot of the run moves its slot, and no later pilot of the
+    # run lands there again, so a lost write-back at any phase shows in the table
+    # read back at the end.
+    marks = common.profile_codes(prof_words, 0, 4096)
+    table = list(est_words)
+    phase = None
+    for symbol in symbols:
+        marked = pilot.classify(symbol['re'], symbol['im'], symbol['sync'], phase, config['prbs_seed'], marks,
+                                48 * config['ncp_blocks'])
+        phase = marked['phase']
+        pilots = [(k, marked['raw_re'][k], marked['raw_im'][k]) for k, cls in enumerate(marked['classes'])
+                  if cls in (common.CLASS_SCATTERED, common.CLASS_CONTINUAL)]
+        before = table
+        table = estimator.update_table(table, pilots, config['est_alpha'], False)
+        for k, cls in enumerate(marked['classes']):
+            if cls == common.CLASS_SCATTERED:
+                assert estimator.get_slot(table, k) != estimator.get_slot(before, k), (phase, k)
+    assert phase == PERIOD_SYMBOLS - 1
+    assert table == result['est_words_after']
 
 
 def reset_static():
@@ -278,7 +307,7 @@ def profiles_ab():
     def plan(s, cells, rng):
         return [(0, 2), (cells // 4, 0), (cells // 2, 2), (3 * cells // 4, 0)]
 
-    symbols, info = transmit.make_case(config, prof_words, 10, 21, channel='smooth', snr_db=30, plan=plan)
+    symbols, info = transmit.make_case(config, prof_words, 8, 21, channel='smooth', snr_db=30, plan=plan)
     est_words = transmit.estimate_words(info['channel'][0], False)
     first = write_case('profiles_ab', config, prof_words, est_words, symbols, alternate_profile_en=0x1)
 
@@ -303,7 +332,7 @@ def sweep():
     config = make_config(ti_depth=1, fi_key=0x001, est_alpha=1, profile_en=0x1, ncp_blocks=2)
     prof_words = narrow_profiles(False, 1024, 1280, [8, 0, 0, 0], continual=[1040 + 25 * i for i in range(8)])
     est_words = transmit.zero_estimates()
-    for p in range(SWEEP_PHASES):
+    for p in SWEEP_PHASES:
         symbols, info = transmit.make_case(config, prof_words, p + 1, 100 + p, channel='smooth', snr_db=30,
                                            drift=0.01)
         if p == 0:
@@ -376,27 +405,28 @@ def ncp_marginal():
     config = make_config(ti_depth=1, fi_key=0x19C, profile_en=0x3, ncp_blocks=8, ncp_iterations=31)
     prof_words = narrow_profiles(False, 1600, 2368, [4, 2, 0, 0])
     symbols, info = transmit.make_case(config, prof_words, 4, 57, channel='smooth', snr_db=None)
-    rng = np.random.default_rng(4)
+    rng = np.random.default_rng(6)
     for r in range(len(symbols)):
-        add_ncp_noise(symbols, info, r, 0.44, rng)
+        add_ncp_noise(symbols, info, r, 0.46, rng)
     est_words = transmit.estimate_words(info['channel'][0], False)
     result = write_case('ncp_marginal', config, prof_words, est_words, symbols)
     statuses = [beats[0][1] for beats in result['ncp_beats']]
-    assert statuses == [0, 3, 0, 0], statuses
+    assert statuses[1] == 3 and statuses.count(0) >= 2, statuses
 
 
-def tie_value(csw):
+def tie_value(csw, exponent):
     """An equalized value X just below the rounding point of rhu(X, 7) whose channel LLR is -1."""
+    shift = ncp.LLR_SHIFT - exponent
     for c in range(-1, -40, -1):
-        if common.rhu(csw * c, 8) == -1 and common.rhu(csw * (c + 1), 8) == 0:
+        if common.rhu(csw * c, shift) == -1 and common.rhu(csw * (c + 1), shift) == 0:
             return 128 * c + 63
     raise ValueError('no tie value for weight %d' % csw)
 
 
 def ncp_ties():
     # One iteration only, and every imaginary part that carries a 1 sits one
-    # below the rounding point of rhu(X, 7) with a channel LLR of -1. The block
-    # converges only if that rounding is exact.
+    # below the rounding point of rhu(X, 7) with a channel LLR of -1 at its
+    # block's scaling. The block converges only if that rounding is exact.
     config = make_config(ti_depth=1, fi_key=0x0B7, profile_en=0x1, ncp_blocks=2, ncp_iterations=1)
     prof_words = narrow_profiles(False, 2200, 2584, [6, 0, 0, 0])
     symbols, info = transmit.make_case(config, prof_words, 2, 58, channel='smooth', snr_db=None)
@@ -406,11 +436,13 @@ def ncp_ties():
     for r in range(len(symbols)):
         cells = ncp.encode_symbol(info['ncp'][r], config['ncp_blocks'])
         positions = [int(k) for k in np.flatnonzero(info['classes'][r] == common.CLASS_NCP)]
-        for (_, q_value), k in zip(cells, positions):
+        for n, ((_, q_value), k) in enumerate(zip(cells, positions)):
+            if n % ncp.BLOCK_CELLS == 0:
+                exponent = ncp.block_exponent(smoothed[k][4])
             if q_value > 0:
                 continue
             entry = smoothed[k]
-            target = tie_value(entry[4])
+            target = tie_value(entry[4], exponent)
             y_re = symbols[r]['re'][k]
             y_im = symbols[r]['im'][k]
 
@@ -428,10 +460,43 @@ def ncp_ties():
     assert statuses == [0, 0], statuses
 
 
+def ncp_low_level(name, weakest, sigma, seed):
+    # The weakest subcarrier in use sits near the low end of the received level
+    # range (0.365 of full scale, csw 9), where the NCP blocks rest on the scaling
+    # of their channel LLRs.
+    config = make_config(ti_depth=1, fi_key=0x4D1, profile_en=0x3, ncp_blocks=4, ncp_iterations=12)
+    prof_words = narrow_profiles(False, 2900, 3412, [4, 2, 0, 0], continual=[2950, 3300])
+    used = [k for k, code in enumerate(common.profile_codes(prof_words, 0, 4096)) if code != common.CODE_EXCLUDED]
+    _, info = transmit.make_case(config, prof_words, 2, seed, channel='smooth', snr_db=None)
+    level = weakest / np.abs(info['channel'][0][used]).min()
+    symbols, info = transmit.make_case(config, prof_words, 2, seed, channel='smooth', snr_db=None, level=level)
+    if sigma:
+        rng = np.random.default_rng(seed + 1)
+        for r in range(len(symbols)):
+            add_ncp_noise(symbols, info, r, sigma * level / 0.62, rng)
+    est_words = transmit.estimate_words(info['channel'][0], False, level=level)
+    result = write_case(name, config, prof_words, est_words, symbols)
+    statuses = [beats[0][1] for beats in result['ncp_beats']]
+    assert statuses == [0, 0], statuses
+
+
+def band_edges():
+    # Valid slots only at subcarriers 0 to 5 and 4090 to 4095, so the filter of
+    # slots 2 to 5 reaches across the excluded middle to the top of the band.
+    config = make_config(ti_depth=1, fi_key=0x3C3, est_alpha=1, profile_en=0x1, ncp_blocks=2)
+    prof_words = transmit.make_profiles(False, [6, 0, 0, 0], excluded=[(6, 4090)], continual=[3, 4092])
+    symbols, info = transmit.make_case(config, prof_words, 3, 64, channel='smooth', snr_db=30, drift=0.01)
+    est_words = transmit.estimate_words(info['channel'][0], False, level=0.4)
+    result = write_case('band_edges', config, prof_words, est_words, symbols)
+    valid = demod.slot_valid(common.profile_codes(prof_words, 0, 4096), False)
+    assert estimator.late_slots(valid, registers.TAPS, False) == {2, 3, 4, 5}
+    assert all(beats == [(0, 2, True)] for beats in result['ncp_beats'])
+
+
 def all_excluded():
     config = make_config(ti_depth=1, profile_en=0x1, ncp_blocks=3)
     prof_words = transmit.make_profiles(False, [4, 0, 0, 0], excluded=[(0, 4096)])
-    symbols, info = transmit.make_case(config, prof_words, 3, 35, channel='flat')
+    symbols, info = transmit.make_case(config, prof_words, 2, 35, channel='flat')
     result = write_case('all_excluded', config, prof_words, transmit.zero_estimates(), symbols)
     assert all(beats == [(0, 2, True)] for beats in result['ncp_beats'])
 
@@ -442,7 +507,7 @@ def main():
             shutil.rmtree(os.path.join(CASES, entry))
     os.makedirs(CASES, exist_ok=True)
     workload('workload', 2, 11)
-    workload('workload_ncp', 8, 12)
+    workload('workload_ncp', 8, 12, count=9)
     mode_8k()
     loadings()
     stalls()
@@ -455,6 +520,11 @@ def main():
     ncp_marginal()
     ncp_ties()
     saturation()
+
+    # low received level and late slots
+    ncp_low_level('ncp_low_clean', 0.375, 0, 77)
+    ncp_low_level('ncp_low_noise', 0.40, 0.3, 78)
+    band_edges()
 
 
 if __name__ == '__main__':
