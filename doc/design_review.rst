@@ -280,4 +280,39 @@ the RTL.
        verification plan gives each argument, and the flag stays uncaught.
      - ``test=registers``, ``test=loadings``, ``test=mode8k``; mutants
        29 of 30 and 18 of 20 on be5a785's RTL
+   * - D6
+     - A profile commit that the write rules accept changes the code of a
+       cell still waiting in the demapper. With profile 1 at QPSK and a
+       21-cell codeword of profile 1 sent with ``llr_ready`` low, its last
+       cell waits in the split's output register. After ``PROFILE_EN`` bit 1
+       is cleared and the next header is taken, ``STATUS`` reads 0x10 and a
+       16-QAM commit of profile 1 is accepted, so beat 20 carries 4 bits and
+       beats 0 to 19 carry 2. Found by checking the interface description's
+       requests that meet against the RTL.
+     - medium
+     - The demapper holds ``STATUS`` bit 4 + p at 1 until every cell of
+       profile p between the split and its code grant has been granted, so
+       the commit rule of C4 holds the commit back. A disabled profile that
+       no waiting cell uses can still be rewritten while another runs (C6).
+     - register unit bench ``tb_profile_commit`` (the last cell waiting in
+       three places)
+   * - D7
+     - ``TI_DEPTH`` above its range (33 in 4K mode, 17 in 8K mode, or a
+       ``CTRL`` write entering 8K mode with ``TI_DEPTH`` at 32) is accepted
+       without ``cfg_error``, and the deinterleaver's ring counters do not
+       cover such a depth.
+     - low
+     - The register bank refuses these writes with ``cfg_error``, and the
+       model does the same.
+     - register unit bench (directed cases and the model sequence)
+   * - D8
+     - A core reset shorter than one ``cfg_clk`` period can be missed by the
+       bridge while it forwards an access, and the register port then waits
+       until a register-port reset. Seen with ``cfg_clk`` at 40 ns in a
+       scratch simulation, and not at 4, 10 or 20 ns.
+     - low
+     - None. At the specified 250 MHz every core reset (at least 19 core
+       cycles) spans several ``cfg_clk`` edges. The interface description
+       states the limit.
+     - scratch simulation only (not in the bench)
 

@@ -557,10 +557,12 @@ deinterleaver, the demapper and the NCP decoder are idle.
        [7:4] sampled enables
      - 0x2 once idle
      - [2] and [3] are sticky and cleared by writing 1 to them, writes to the
-       other bits are ignored. [7:4] are the profile enables that the
-       demapper sampled at the last data symbol header that it has taken.
-       [0], [1] and [7:4] are one ``clk`` cycle behind their sources, and [2]
-       and [3] rise two cycles after their events.
+       other bits are ignored. Bit 4 + p is the enable of profile p that the
+       demapper sampled at the last data symbol header that it has taken,
+       held at 1 until every cell of p sent before that header has been
+       granted its code. [0] and [1] are one ``clk`` cycle behind their
+       sources, [7:4] two, and [2] and [3] rise two cycles after their
+       events.
    * - 0x003
      - ``TI_DEPTH``
      - RW
@@ -643,11 +645,12 @@ deinterleaver, the demapper and the NCP decoder are idle.
      - 0
      - piece i holds bits ``[32*i +: 32]`` of the selected table's word register
 
-Every other address is unmapped. ``TI_DEPTH`` may be at most 32 in 4K mode
-and 16 in 8K mode (specification, Deinterleaver store). A larger value is
-accepted without ``cfg_error``, and the slice's behaviour with it is not
-specified. Every value of ``NCP_CONFIG`` has a defined outcome (specification,
-NCP decoder).
+Every other address is unmapped. ``TI_DEPTH`` is at most 32 in 4K mode and 16
+in 8K mode (specification, Deinterleaver store). A write of a larger value is
+refused, and so is a ``CTRL`` write that sets ``fft_8k`` while ``TI_DEPTH`` is
+above 16, so ``TI_DEPTH`` always lies within the range of the current mode.
+The range is judged on bits [5:0], the bits that are kept. Every value of
+``NCP_CONFIG`` has a defined outcome (specification, NCP decoder).
 
 A table word is reached through its word register. To write word w, select it
 in ``TABLE_WORD``, write the eight pieces and write ``TABLE_CMD`` = 1. To read
@@ -669,7 +672,7 @@ Write rules
 
 A write that breaks a rule is refused with ``cfg_error`` and has no effect. The
 rules are judged against the status as the bank sees it when it decodes the
-access, one ``clk`` cycle behind the units.
+access, which is the lag given for each ``STATUS`` bit in the register map.
 
 .. list-table::
    :header-rows: 1
@@ -677,9 +680,13 @@ access, one ``clk`` cycle behind the units.
    * - Access
      - Allowed when
    * - write of ``CTRL`` that changes ``fft_8k`` or sets ``run`` from 0
-     - halted and drained (a write that keeps both is always allowed)
-   * - write of ``TI_DEPTH``, ``FI_KEY``, ``EST_ALPHA``, ``PRBS_SEED``,
-       ``NCP_CONFIG`` or ``TAP_COEF``
+     - halted and drained (a write that keeps both is always allowed), and
+       ``TI_DEPTH`` at most 16 if the write sets ``fft_8k``
+   * - write of ``TI_DEPTH``
+     - halted and drained, and the value at most 32, or at most 16 while
+       ``CTRL.fft_8k`` is set
+   * - write of ``FI_KEY``, ``EST_ALPHA``, ``PRBS_SEED``, ``NCP_CONFIG`` or
+       ``TAP_COEF``
      - halted and drained
    * - ``TABLE_CMD`` (commit or load) or ``TABLE_DATA`` write, estimate table
      - halted and drained
@@ -698,8 +705,13 @@ while the slice is halted and drained. A host that has just cleared
 sets ``CTRL.run`` again, so a run always starts from an empty slice, with the
 symbol ring, the estimator and the NCP decoder at their start. To change
 profile p (1 to 3) while the slice runs, the host clears ``PROFILE_EN`` bit p,
-polls ``STATUS`` until bit 4 + p is 0, and commits. The outcome for the cells
-still in the demapper at that time is given under `Requests that meet`_.
+polls ``STATUS`` until bit 4 + p is 0, and commits. The bit falls only after
+the demapper has taken a header with p disabled and the last cell of p before
+that header has been granted its code, so no cell of p reads a word that the
+commit changes. With ``llr_ready`` low the wait lasts as long as the stall.
+To enter 8K mode with a depth above 16, the host writes ``TI_DEPTH`` to 16 or
+less first, and to leave 8K mode for a depth above 16 it writes ``CTRL``
+first.
 
 Reset of one domain alone
 =========================
@@ -817,8 +829,14 @@ Registers
        header that it takes, and cells of earlier headers keep theirs.
      - ``demap_split``
    * - ``PROFILE_EN`` bit p cleared and a commit to profile p that follows
-     - The commit is refused while ``STATUS`` bit 4 + p is 1. The bit falls at
-       the next header that the demapper takes.
+     - The commit is refused while ``STATUS`` bit 4 + p is 1. The bit falls
+       two cycles after the later of the next header that the demapper takes
+       and the code grant of the last cell of p sent before that header.
+     - ``demapper``, ``reg_bank``
+   * - ``TI_DEPTH`` and ``CTRL.fft_8k`` written one after the other
+     - A write that would leave ``TI_DEPTH`` above the range of the mode is
+       refused and changes neither register, whichever of the two comes
+       second.
      - ``reg_bank``
 
 Profile SRAMs
@@ -855,13 +873,12 @@ Profile SRAMs
      - Codewords of p that the demapper meets after the header at which it
        sampled p disabled are skipped and counted, so they read nothing. A
        cell of p that passed the demapper's codeword split before that header
-       but whose code request is not yet granted (in the split's output
-       register or the lookup's two request registers) reads the word as it
-       stands at its grant. With ``llr_ready`` low such a cell can wait
-       indefinitely, so a commit accepted in the meantime gives it the new
-       code, and the last codeword of p before the header then mixes old and
-       new bit loadings. The write rule does not hold such a commit back.
-     - ``demap_split``, ``demap_lookup``, ``reg_bank``
+       reads the word at its code grant, and until that grant (in the split's
+       output register or the lookup's two request registers, for as long as
+       ``llr_ready`` stays low) it keeps ``STATUS`` bit 4 + p at 1, so the
+       commit is refused. Every cell of p therefore reads the bit loading from
+       before the commit, and another profile can be committed meanwhile.
+     - ``demapper``, ``reg_bank``
    * - profile load or ``TABLE_DATA`` write while the slice runs
      - Allowed. A load is a read at the lowest priority, and a piece write
        changes only the word register.

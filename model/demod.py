@@ -1,6 +1,6 @@
 """Transaction-level model of demod_slice, bit-exact at the LLR and NCP ports."""
 
-from model import common, deinterleaver, demapper, equalizer, estimator, ncp, pilot
+from model import common, deinterleaver, demapper, equalizer, estimator, ncp, pilot, registers
 
 PILOT_CLASSES = (common.CLASS_SCATTERED, common.CLASS_CONTINUAL)
 CELL_CLASSES = (common.CLASS_DATA, common.CLASS_NCP)
@@ -13,6 +13,9 @@ def slot_valid(marks, fft_8k):
 def run(config, prof_words, est_words, symbols):
     fft_8k = bool(config['fft_8k'])
     n = common.symbol_size(fft_8k)
+    if not 0 <= config['ti_depth'] <= registers.TI_DEPTH_MAX[fft_8k]:
+        # the register bank refuses such a value, so the slice never runs with it
+        raise ValueError(f"TI_DEPTH {config['ti_depth']} is out of range in {n // 1024}K mode")
     d = common.depth(config['ti_depth'])
     codes = [common.profile_codes(prof_words, p, n) for p in range(4)]
     marks = codes[0]

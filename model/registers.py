@@ -52,6 +52,9 @@ READ_ONLY = (ID, OVERRUN_COUNT, SKIPPED_CODEWORDS, NCP_ERROR_COUNT)
 # Writes allowed only while halted and drained
 CONFIG_LOCKED = (TI_DEPTH, FI_KEY, EST_ALPHA, PRBS_SEED, NCP_CONFIG)
 
+# Largest TI_DEPTH in 4K and in 8K mode
+TI_DEPTH_MAX = (32, 16)
+
 STATUS_OVERRUN = 1 << 2
 STATUS_NCP_ERROR = 1 << 3
 
@@ -74,6 +77,7 @@ class SliceState:
     """What the write rules look at: register values and the slice's status."""
 
     ctrl: int = 0
+    ti_depth: int = 1
     profile_en: int = 0
     table_word: int = 0
     drained: bool = True
@@ -94,10 +98,14 @@ def refused(address, write, wdata, state, taps=TAPS):
         return True
     quiet = halted_drained(state)
     profiles = (state.table_word >> 9) & 1
+    fft_8k = (state.ctrl >> 1) & 1
     if address == CTRL:
-        mode_change = ((wdata >> 1) & 1) != ((state.ctrl >> 1) & 1)
+        mode_change = ((wdata >> 1) & 1) != fft_8k
         run_start = (wdata & 1) and not state.ctrl & 1
-        return (mode_change or run_start) and not quiet
+        depth_over = (wdata >> 1) & 1 and state.ti_depth > TI_DEPTH_MAX[1]
+        return ((mode_change or run_start) and not quiet) or depth_over
+    if address == TI_DEPTH:
+        return not quiet or (wdata & WRITE_MASK[TI_DEPTH]) > TI_DEPTH_MAX[fft_8k]
     if address in CONFIG_LOCKED or is_tap(address, taps):
         return not quiet
     if is_table_data(address):
@@ -141,9 +149,9 @@ class RegisterBank:
             self.taps_value = [0] * self.taps
 
     def state(self):
-        return SliceState(ctrl=self.regs[CTRL], profile_en=self.regs[PROFILE_EN],
-                          table_word=self.regs[TABLE_WORD], drained=self.drained,
-                          sampled_en=self.sampled_en)
+        return SliceState(ctrl=self.regs[CTRL], ti_depth=self.regs[TI_DEPTH],
+                          profile_en=self.regs[PROFILE_EN], table_word=self.regs[TABLE_WORD],
+                          drained=self.drained, sampled_en=self.sampled_en)
 
     def reset(self):
         self.regs = dict(RESET)

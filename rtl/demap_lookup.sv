@@ -31,6 +31,7 @@ module demap_lookup (
   output logic        out_last,
   output logic [1:0]  out_profile,
 
+  output logic [3:0]  request_profiles,
   output logic        lookup_idle
 );
 
@@ -69,6 +70,12 @@ module demap_lookup (
         second_request <= new_request;
       end
     end
+  end
+
+  // Profiles of the requests not yet granted
+  for (genvar p = 0; p < 4; p++) begin : g_request_profile
+    assign request_profiles[p] = (demap_req_valid & (demap_req_word[8:7] == 2'(p)))
+                               | (second_valid & (second_request[14:13] == 2'(p)));
   end
 
   // Response register

@@ -66,6 +66,7 @@ module demapper (
   logic        sent_first;
   logic        sent_last;
   logic [1:0]  sent_profile;
+  logic [3:0]  split_sampled_en;
   logic        split_idle;
 
   demap_split u_split (
@@ -87,7 +88,7 @@ module demapper (
     .cell_first            (sent_first),
     .cell_last             (sent_last),
     .cell_profile          (sent_profile),
-    .demap_sampled_en      (demap_sampled_en),
+    .demap_sampled_en      (split_sampled_en),
     .skipped_codeword_event(skipped_codeword_event),
     .split_idle            (split_idle)
   );
@@ -100,6 +101,7 @@ module demapper (
   logic        coded_first;
   logic        coded_last;
   logic [1:0]  coded_profile;
+  logic [3:0]  request_profiles;
   logic        lookup_idle;
 
   demap_lookup u_lookup (
@@ -126,6 +128,7 @@ module demapper (
     .out_first       (coded_first),
     .out_last        (coded_last),
     .out_profile     (coded_profile),
+    .request_profiles(request_profiles),
     .lookup_idle     (lookup_idle)
   );
 
@@ -164,11 +167,22 @@ module demapper (
     .out_data ({llr_profile, llr_last, llr_first, llr_count, llr_data})
   );
 
+  // Status to the register bank
+  // A cell reads its profile word only at its code grant, so a profile is
+  // reported as sampled until its last cell past the split has been granted.
+  logic [3:0] split_profiles;
+
+  for (genvar p = 0; p < 4; p++) begin : g_split_profile
+    assign split_profiles[p] = sent_valid & (sent_profile == 2'(p));
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      demap_idle <= 1'b0;
+      demap_idle       <= 1'b0;
+      demap_sampled_en <= '0;
     end else begin
-      demap_idle <= ~cell_valid & cell_ready & ~word_valid & split_idle & lookup_idle & llr_idle & ~llr_valid;
+      demap_idle       <= ~cell_valid & cell_ready & ~word_valid & split_idle & lookup_idle & llr_idle & ~llr_valid;
+      demap_sampled_en <= split_sampled_en | split_profiles | request_profiles;
     end
   end
 

@@ -273,6 +273,8 @@ module reg_bank #(
   logic       halted_drained;
   logic [1:0] command_profile;
   logic       profile_free;
+  logic       depth_over;
+  logic       depth_over_8k;
   logic       refused;
   logic       decode_error;
   logic       access_error;
@@ -291,11 +293,19 @@ module reg_bank #(
                          & ~profile_en[command_profile]
                          & ~sampled_enables[command_profile];
 
+  // TI_DEPTH range
+  // A depth above 32 in 4K mode or 16 in 8K mode is refused, and so is the
+  // CTRL write that would enter 8K mode with a depth above 16.
+  assign depth_over    = ctrl_fft_8k ? (access_wdata[5:0] > 6'd16) : (access_wdata[5:0] > 6'd32);
+  assign depth_over_8k = ti_depth > 6'd16;
+
   always_comb begin
     refused = 1'b0;
     if (decode_ctrl & (access_wdata[1] != ctrl_fft_8k)) refused = ~halted_drained;
     if (decode_ctrl & access_wdata[0] & ~ctrl_run) refused = ~halted_drained;
+    if (decode_ctrl & access_wdata[1] & depth_over_8k) refused = 1'b1;
     if (decode_ti_depth | decode_fi_key | decode_est_alpha | decode_prbs_seed | decode_ncp_config | decode_tap) refused = ~halted_drained;
+    if (decode_ti_depth & depth_over) refused = 1'b1;
     if (decode_table_data & ~table_profiles) refused = ~halted_drained;
     if (decode_table_cmd & ~table_profiles) refused = ~halted_drained;
     if (decode_table_cmd & table_profiles & access_wdata[0]) refused = ~(halted_drained | profile_free);

@@ -74,6 +74,18 @@ Changes since the freeze
        empty at subcarrier 2 of symbol 1
      - estimator unit bench, 19 scenarios at TAPS 8, 12 and 16 against the
        model; Yosys ``check`` (no loop); four-state run
+   * - ``demapper`` drives ``demap_sampled_en`` from a register: the split's
+       sample, or the profile of a cell in the split's output register or in
+       either of the lookup's request registers (``request_profiles``).
+     - design review D6: a commit accepted while the last cell of a profile
+       1 codeword waited gave beat 20 of 21 the new loading
+     - register unit benches (``tb_profile_commit``), demapper unit bench 9
+       of 9, Yosys ``check``, four-state run
+   * - ``reg_bank`` refuses ``TI_DEPTH`` above 32 (4K) or 16 (8K), and a
+       ``CTRL`` write that sets ``fft_8k`` with ``TI_DEPTH`` above 16.
+     - design review D7: ``TI_DEPTH`` 33 was accepted in 4K mode, 17 in 8K
+       mode
+     - register unit bench, Yosys ``check``, four-state run
 
 The outline stays as frozen: the changes add 65 flops, and the floorplan of
 ``3b0d54f`` came out at the same 388.80 x 129.60 um.

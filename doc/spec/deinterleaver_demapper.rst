@@ -350,8 +350,8 @@ Codeword split
 --------------
 
 ``demap_split`` samples ``cfg_profile_en`` when it takes a data symbol's header
-and shows the sample on ``demap_sampled_en``. It keeps the header status and
-the number of entries, min(header[7:4], 7). Of the first that many entry
+and uses the sample for the codewords of that symbol. It keeps the header
+status and the number of entries, min(header[7:4], 7). Of the first that many entry
 words, an entry is kept only when its start is above the start of every entry
 kept before it. We read the rule of `Codewords and LLRs`_ this way so that the
 kept starts rise strictly and no two codewords can overlap. Each kept entry
@@ -380,6 +380,24 @@ eight-entry queue. A cell is taken only when the queue has a free entry,
 because the arbiter's responses cannot be held off. Eight entries cover the
 request, the two cycles to the response, the response register and the queue
 head, so one cell per cycle passes while grants come every cycle.
+
+Profiles in use
+---------------
+
+A cell reads its profile word at its code grant, not when it passes the split,
+so the register bank must not rewrite a profile while one of its cells still
+waits for a grant (interface description, Write rules). Bit p of
+``demap_sampled_en`` is therefore 1 while the split's sample of the last
+header has p enabled or a cell of p waits in the split's output register or
+in either of the lookup's request registers. It comes from a register in
+``demapper``, one cycle after the state that it shows.
+
+For example, with ``llr_ready`` low the link, the pipeline and the lookup
+queue hold 20 cells. When a codeword of p has 21 cells, its last cell stays in
+the split's output register, and a header that follows with p disabled leaves
+bit p at 1 until ``llr_ready`` rises and that cell is granted. Once bit p has
+fallen with p disabled, it rises again only at a header that samples p
+enabled, so no new cell of p appears behind it.
 
 Bit loading and constellation
 -----------------------------
@@ -571,7 +589,7 @@ Ports
      - east LLR link
    * - ``demap_sampled_en[3:0]``, ``skipped_codeword_event``, ``demap_idle``
      - out
-     - status to the register bank
+     - status to the register bank, from flops
 
 Demapper registers without reset
 --------------------------------
@@ -663,7 +681,10 @@ fail.
 In the reset cases the bench also checks that ``llr_valid``, ``dil_wr_valid``,
 ``dil_rd_req`` and ``demap_req_valid`` are low from the cycle after the reset
 is sampled to the first cycle after it ends. A restart before the slice has
-drained and a stall beyond the 16-bit lag are not covered by this bench.
+drained and a stall beyond the 16-bit lag are not covered by this bench. The
+profile enables are fixed for a whole case, so ``demap_sampled_en`` is checked
+in the register unit bench instead, where the demapper runs against the real
+arbiter and register bank (Register bank, Verification).
 
 Yosys (``read_slang``, ``synth -flatten``, then mapping to the ASAP7 LVT
 cells at the slow corner without scan) gives the following counts. Cells

@@ -162,7 +162,9 @@ end of the cycle in which ``cmd_done`` arrives.
 
 The status inputs are registered once on entry. ``drained`` is formed at that
 register from the five inputs, and the events advance the counters one cycle
-later. A sticky status bit that is set by an event in the cycle of its W1C
+later. ``demap_sampled_en`` already leaves the demapper from a register, so
+the sampled enables are two cycles behind the demapper when the bank reads
+them. A sticky status bit that is set by an event in the cycle of its W1C
 write stays set. The counters saturate at 65535 and are cleared only by a core
 reset.
 
@@ -172,6 +174,24 @@ against the registered status, one cycle before the write takes effect. Beyond t
 slice is halted and drained, because the estimator's word register is also
 its prefetch word buffer. For the same reason a read of an estimate piece
 while the slice runs returns the prefetch buffer, not a table word.
+
+The range of ``TI_DEPTH`` is judged against the current ``fft_8k``, and a
+``CTRL`` write with ``fft_8k`` set against the current ``TI_DEPTH``. Both
+registers start within range after a core reset, so ``dil_write`` never sees
+a depth above 32 in 4K mode or above 16 in 8K mode. The model
+(``model/registers.py``) applies the same two checks, and ``model/demod.py``
+refuses a configuration outside the range.
+
+The commit rule for profile p reads the demapper's state of two cycles
+earlier, and the lag cannot let a commit through while a cell of p waits for
+its code. Once the demapper reports p free with ``PROFILE_EN`` bit p at 0,
+p stays free, because only a header that samples bit p at 1 can send another
+cell of p. A ``PROFILE_EN`` write takes effect at the end of ``Decode``, and
+the next access reaches ``Select`` at least two cycles later, after
+``Acknowledge`` and ``Idle``, so the enables that the demapper's headers
+sampled in those two cycles are the ones that the bank checks. While the
+accepted commit waits for its grant, the bank is in ``TableWait`` and takes no
+``PROFILE_EN`` write.
 
 Each field drives its ``cfg_*`` output straight from its register. Every
 register has its own clock gate enabled by its write, and the counters have
@@ -339,6 +359,10 @@ answers and runs it. Every run checks the following:
 
 * the reset values, and every answer of the model sequence, which covers the
   write rules, both tables, the counters and the status bits;
+* ``TI_DEPTH`` writes of 32, 33, 63 and 16 in 4K mode (the last two with bits
+  above [5:0] set) and of 17, 32 and 0 in 8K mode, and a ``CTRL`` write that
+  sets ``fft_8k`` with ``TI_DEPTH`` at 32 and 17 (refused) and at 16
+  (accepted);
 * a request held high through a bridge reset (refused, not forwarded) and an
   access in the first cycle after each reset;
 * 60 core resets swept across a table commit, a commit held behind the
@@ -353,6 +377,26 @@ answers and runs it. Every run checks the following:
   slice runs;
 * a counter driven past saturation and a W1C clear.
 
+A second testbench, ``tb_profile_commit``, runs the bridge, the bank and the
+arbiter with the real demapper, fed by a stand-in for the read side, and
+``make run`` runs it after the first. Profile 1 starts as QPSK. The bench
+leaves the last cell of a profile 1 codeword waiting for its code in three
+places: in the split's output register with ``llr_ready`` low (a codeword of
+21 cells, one more than the stalled demapper holds beyond its split), at the
+lookup's request head while the mark reader keeps ``prof_ram0`` busy, and in
+the second request register behind a waiting cell of profile 2. Each time it
+clears ``PROFILE_EN`` bit 1, sends the next header and checks the following:
+
+* ``STATUS`` still shows profile 1 in use (0x30, or 0x70 with profile 2
+  enabled);
+* a commit of profile 1 is refused, and in the first case a commit of the
+  disabled profile 2 is accepted meanwhile;
+* every beat of the codeword carries the old bit loading;
+* the bit falls once the cell has been granted, a commit of profile 1 is then
+  accepted, and the next codeword of profile 1 carries the new loading;
+* at every commit grant, no cell of the committed profile waits in the split's
+  output register or either request register.
+
 Each of these design faults, put into a copy of the RTL, made the testbench
 fail: the bank taking requests at once after reset (with ``cfg_clk`` at
 10 ns), the bridge forwarding a request that was high through its reset, the
@@ -360,7 +404,11 @@ bridge ignoring the core reset status (with ``cfg_clk`` at 10 ns), the bridge
 forwarding while the bank is busy, the answer register cleared by a core
 reset, a changed reset value, a missing part of the profile commit rule, a
 missing estimate piece rule, the demapper ranked above the estimator, and a
-response one cycle early.
+response one cycle early. So did each of these: the sampled enables without
+the split's output register, without the request head, without the second
+request register or without both request registers, a ``TI_DEPTH`` range
+that ignores 8K mode or ends at 31 in 4K mode, and a ``CTRL`` check that is
+missing or lets a depth of 17 into 8K mode.
 
 Size
 ----

@@ -2,7 +2,7 @@
 # Deinterleaver and demapper unit test: build, generate vectors, run every case
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/dil"
+out=${DIL_OUT:-$root/build/dil}
 here="$root/tests/unit/deinterleaver_demapper"
 mkdir -p "$out"
 

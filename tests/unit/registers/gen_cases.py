@@ -73,6 +73,10 @@ def main():
                     access(False, reg.TABLE_DATA + i)
         elif choice < 0.45:
             access(True, reg.CTRL, rng.randrange(4))
+        elif choice < 0.49:
+            access(True, reg.TI_DEPTH, rng.randrange(40))
+            access(True, reg.CTRL, rng.randrange(4))
+            access(False, reg.TI_DEPTH)
         else:
             address = rng.choice(addresses)
             write = rng.random() < 0.5
@@ -84,6 +88,8 @@ def main():
                     write = False
             if address == reg.STATUS and rng.random() < 0.5:
                 wdata = rng.randrange(16) << 2
+            if address == reg.TI_DEPTH and rng.random() < 0.5:
+                wdata = rng.randrange(34) | (rng.getrandbits(26) << 6)
             access(write, address, wdata)
 
     with open(args.out, "w") as f:

@@ -8,6 +8,7 @@ module tb_registers;
   localparam logic [11:0] ID         = 12'h000;
   localparam logic [11:0] CTRL       = 12'h001;
   localparam logic [11:0] STATUS     = 12'h002;
+  localparam logic [11:0] TI_DEPTH   = 12'h003;
   localparam logic [11:0] PROFILE_EN = 12'h007;
   localparam logic [11:0] OVERRUN    = 12'h020;
   localparam logic [11:0] TABLE_WORD = 12'h030;
@@ -507,6 +508,26 @@ module tb_registers;
     read_expect(12'h01C, 32'd0, 1'b1);
     read_expect(12'h040, 32'd0, 1'b1);
     write_expect(ID, 32'd5, 1'b1);
+
+    // TI_DEPTH range in each mode, and the mode change that would leave it out of range
+    write_expect(TI_DEPTH, 32'd32, 1'b0);
+    write_expect(TI_DEPTH, 32'd33, 1'b1);
+    write_expect(TI_DEPTH, 32'hFFFF_FFFF, 1'b1);
+    read_expect(TI_DEPTH, 32'd32, 1'b0);
+    write_expect(CTRL, 32'h2, 1'b1);
+    read_expect(CTRL, 32'd0, 1'b0);
+    write_expect(TI_DEPTH, 32'd17, 1'b0);
+    write_expect(CTRL, 32'h2, 1'b1);
+    write_expect(TI_DEPTH, 32'hFFFF_FFD0, 1'b0);
+    write_expect(CTRL, 32'h2, 1'b0);
+    write_expect(TI_DEPTH, 32'd17, 1'b1);
+    write_expect(TI_DEPTH, 32'd32, 1'b1);
+    read_expect(TI_DEPTH, 32'd16, 1'b0);
+    write_expect(TI_DEPTH, 32'd0, 1'b0);
+    write_expect(CTRL, 32'h0, 1'b0);
+    write_expect(TI_DEPTH, 32'd1, 1'b0);
+    read_expect(CTRL, 32'd0, 1'b0);
+    read_expect(TI_DEPTH, 32'd1, 1'b0);
 
     // model sequence
     latency_on = 1'b1;
