@@ -21,30 +21,35 @@ register port west).
 
 ## Targets and results
 
-Layout and timing figures come from the ninth pass (run record "Ninth pass:
-scan chains by leaf group, routed and signed off"): `make signoff
-FLOW_THREADS=14 SIGNOFF_CORES=14` on a clean clone of `ef3aaaa`, the first
-commit with `SCAN_ORDER=group` as the default. Synthesis to placement and
-the tree stage came from earlier runs of the same committed files (the
-stage stamps hash inputs and settings, so make took them as they were); the
-global route stage ran again and wrote a database byte for byte equal to
-the earlier one. Every later stage ran in that command: detailed route, the
-three ECO rounds, filler, GDS, views and the own checks (3 h 19 min). A
-whole run of `signoff` (every check, `--record`, 40 minutes on 14 cores) on
-that database ended SIGNOFF PASS: 28 checks passed, and frozen, antenna
-(the kit has no antenna rules), rebuilt, levels, faults and record were not
-applicable. `runs/signoff.csv` holds its figures. The same run without
-`--record` (42 minutes) then ended SIGNOFF PASS with 29 checks, the record
-check passing against that file. Every timing figure rests
-on the SRAM's typical-only model and is an estimate. This design is flat,
-so there is no flat timing across levels to script.
+Status at `102cbbe`. The table below still gives the ninth pass's figures
+(run record "Ninth pass: scan chains by leaf group, routed and signed off",
+SIGNOFF PASS on `ef3aaaa`'s RTL). Since then the RTL, the constraints and the
+bench have changed (design review, third review, D1 to D8), so that pass no
+longer signs off the head. The tenth pass (run record "Tenth pass: closure
+from an empty build folder") is the closure run of those changes and is not
+yet signed off. Every timing figure rests on the SRAM's typical-only model and
+is an estimate.
 
-Before this pass, the eighth pass's database and two rebuilds of it from
-clean clones (`57fee1d` the last, run record "Rebuild on a new machine")
-ended SIGNOFF PASS with 102,030 placed cells, over the bar of 100,000;
-the ninth pass closes that. CI passed on `0e974d1` in 18 minutes, and a
-dry run of `.ci/run` on a clean clone of `a6bb2f7` with an empty HOME
-passed in 40 minutes, beside the second whole sign-off run.
+- `make signoff FLOW_THREADS=12 SIGNOFF_CORES=12` on a clean clone of
+  `be5a785` with an empty build folder ran every stage (4 h 24 min): detailed
+  route ended with no violation after pass 7, the three ECO rounds took setup
+  at SS from -58.4 ps (routed) to +7.7 ps, and the own checks passed (port
+  registers -34.3 ps at SS and -32.1 ps at FF from the mean, scan shift of
+  all 16 chains, four-state run, floorplan, cells with 12.4% SLVT, and every
+  view check with its self-test).
+- Its sign-off run failed bench, coverage and mutants (the clone's vectors
+  came from the old NCP model) and crossings (shift mode, now with `scan_en`
+  free, traces the `rst_n` reset crossing, which had an entry for the
+  functional mode only; `e1b0972` adds one).
+- A second whole sign-off run on the same database from a clone of
+  `e1b0972` is void: the clone's RTL was moved to `102cbbe` while it ran, so
+  its `rtl` check compared the netlist with RTL that was never laid out and
+  failed, and its mutant draw mixed both. Its other 27 checks passed
+  (setup +7.7 ps, hold +8.5 ps, 89,869 synthesized cells, 15,468 um2, 54.5
+  mW), but nothing of it is recorded, and `runs/signoff.csv` still holds the
+  ninth pass.
+- `102cbbe` adds the register-rule fixes D6 and D7, which no layout carries
+  yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -101,28 +106,26 @@ run too, with the tree order and 102,030 placed cells.
 
 Open:
 
-- The size margin is thin: 99,768 placed cells against the bar of 100,000.
-  A change that adds a few hundred cells (a new repair round, more hold
-  margin) would break it again.
-- Margins are thin elsewhere too: hold +7.3 ps at FF, slew 293.9 ps at SS
-  against 320 (a clock buffer's input), and the worst port register +46.7
-  ps from the mean at SS against 50. A chip top that times this block flat
-  with its neighbours can read hold a few ps worse than the block alone.
-- The ninth pass took synthesis to the tree stage from earlier runs of the
-  same committed files (their stamps matched). The whole flow under one
-  `make signoff` from an empty build folder last ran on `57fee1d`, with the
-  tree order; with the group order it has not run from empty.
-- Bench time is near the 40 s aim: 34.0 s in the recorded sign-off run
-  (`rtl_simulation_s`) and 44.4 s in the second run, which had a CI run
-  beside it; coverage 99.2% of lines and 98.0% of branches, mutants 28 of
-  30 and 17 of 20.
-- Function: the NCP soft demapper gives zero LLRs for clean cells when
-  `csw` is below about 12 (received level under about 0.43 of full scale),
-  so a weak channel loses its NCP; the estimator falls behind when the only
-  valid slots sit at both band edges within 32 subcarriers (unit test
-  `edgepair_4k`, a listed miss of the estimator's unit bench); and the
-  scattered-pilot sweep covers phases 0 to 3 of the period of 128 (the
-  verification plan's coverage section).
+- Not signed off at the head: the sign-off run of the tenth pass's database
+  on `e1b0972` (whose flow inputs equal `be5a785`'s, so every stage stamp
+  matches) has to be repeated, and `102cbbe`'s RTL needs its own run from an
+  empty build folder.
+- Size: the specification estimates about 50,000 placed cells. The tenth
+  pass placed 98,942 cells after the tree stage's repairs. The cause is in
+  run record "First synthesis and the filter length": the estimator alone
+  came to 41,000 cells at 12 taps and the NCP block store to about 2,000
+  flops. The size check holds the synthesized netlist to 1.5 times the
+  planned 100,000 cells and passes with 89,869.
+- Margins: hold +8.5 ps, port registers within 34.3 ps of the mean.
+- Bench: the demapper's split-stage idle flag and two mutants in the D6 logic
+  survive. The top-level band-edge case passes on the old RTL too, so only
+  the estimator's unit bench shows that fault. The received level range is
+  5 dB wide (0.365 to 0.650 of full scale), set by the data demapper.
+- Views: the timing models read up to 40 ps better than flat timing on input
+  checks (no OCV inside a model), which doc/integration.rst bounds.
+- CI runs `make test` and `make ci-flow` side by side. A dry run of
+  `.ci/run` on a clean clone of `102cbbe` with an empty HOME passed, beside
+  the sign-off run.
 
 ## Use
 
@@ -141,7 +144,7 @@ KLayout and Python 3 with NumPy.
 | `make signoff` | everything to GDS and the views, the own checks on the routed database, and every check of `signoff` |
 | `make units` | the unit benches |
 
-CI runs `.ci/run`, which calls `make test` and `make ci-flow`.
+CI runs `.ci/run`, which calls `make test` and `make ci-flow` side by side.
 
 ## Layout of the repository
 
