@@ -32,7 +32,8 @@ The bench reads the files with ``$readmemh``.
      - Contents
    * - ``case.hex``
      - mode, received and data symbol counts, list lengths, expected
-       ``NCP_ERROR_COUNT``, interleaver depth
+       ``NCP_ERROR_COUNT``, interleaver depth, whether a renewed stream is
+       given
    * - ``config.hex``
      - register writes before the run (address and value)
    * - ``profile.hex``, ``estimate.hex``
@@ -48,6 +49,14 @@ The bench reads the files with ``$readmemh``.
    * - ``alternate.hex``, ``alternate_symbols.hex``
      - the same for a second set of profile enables, where the run changes
        ``PROFILE_EN`` during traffic
+   * - ``renewed.hex``, ``renewed_symbols.hex``
+     - the same for the case's enables with the words of
+       ``profile_rewrite.hex``, where the run commits them during traffic
+   * - ``profile_rewrite.hex``
+     - profile words that the run commits while their profile is disabled
+   * - ``wait.hex``
+     - the data symbol whose last cell the run holds in the demapper, and the
+       profile word of that cell
    * - ``ncp.hex``, ``ncp_symbols.hex``
      - every expected NCP beat, and the beat count per received symbol
 
@@ -67,6 +76,7 @@ period they fall on falling edges of ``clk``, so no ``cfg_clk`` edge meets a
 rising one and the simulator needs no time steps for ``cfg_clk`` alone. The
 registers run moves the ``cfg_clk`` phase in eight steps of an eighth of the
 ``clk`` period, once through the whole period, and ends on the grid again.
+The stalls run moves it by whole ``clk`` periods, which keeps it on the grid.
 Inputs change on falling edges and outputs are sampled on rising edges. The register
 port is the exception. There the bench samples ``cfg_ack`` on the falling edges
 of ``cfg_clk`` at which it drives the port, so ``cfg_req`` falls, and the next
@@ -91,6 +101,9 @@ writes only the pieces of a word register that differ from what it last wrote.
 Checks made in every run:
 
 * every LLR and NCP beat against the model, in order, with no extra beat;
+* where a run changes the profiles during traffic, each data symbol against
+  one of the case's streams (as loaded, with the alternate enables, with the
+  renewed words), taken in that order and never back;
 * ``llr_valid`` held, and the beat unchanged, until ``llr_ready`` takes it;
 * ``cfg_ack`` rises only while ``cfg_req`` is high and falls only after
   ``cfg_req`` has fallen, and is low during a register-port reset;
@@ -180,8 +193,35 @@ Runs
        must still match. At the end ``llr_ready`` is held low with two beats
        still owed, the run is halted, and ``STATUS.drained`` must read 0 in
        four reads 500 cycles apart. The halt after the last beat then polls
-       for ``drained`` as in every case.
-     - R2
+       for ``drained`` as in every case. A second case (``profile_wait``, 4K,
+       D = 1, profiles 0 and 1 enabled, profile 1 at QPSK) follows, in which
+       data symbol 1 ends with a codeword of 64 cells of profile 1. The link
+       is stalled with 45 of its beats owed, ``PROFILE_EN`` is cleared, and
+       single beats are let through 150 cycles apart until 21 are owed. The
+       link, the LLR pipeline and the lookup queue then hold 20 cells, so the
+       codeword's last cell waits in the codeword split. ``llr_ready`` stays
+       low until 2,000 cycles after the NCP result of the next symbol, by
+       which time that symbol's header has been taken with both profiles
+       disabled. ``STATUS`` must then read 0x2 in bits 7:4, since only the
+       waiting cell keeps a profile in use. Profile 0 is enabled again before
+       data symbol 3 has arrived, a commit of the waiting cell's profile word
+       must be refused, and a commit to the disabled profile 2 must be
+       accepted (it is read back after the halt). Once ``llr_ready`` is high,
+       the codeword must end with the old bit loading and bit 5 must fall.
+       The bench then commits 16-QAM for profile 1 and enables profile 1
+       alone. Data symbol 2, which carries profile 1 alone, must skip both its
+       codewords, the last symbol must carry the new loading, and
+       ``SKIPPED_CODEWORDS`` must count the skipped ones. While the first
+       codeword of profile 1 with the new loading streams, 20 reads of
+       ``STATUS`` must each give 0x2 in bits 7:4, so a cell's request must
+       count for its own profile alone. The band's cells arrive in a short
+       fixed pattern of cycles and a read samples at one ``clk`` phase of its
+       ``cfg_clk`` period, so the bench moves the ``cfg_clk`` phase by one
+       ``clk`` period before each of these reads. On the RTL of
+       5db6652, from before the demapper reported waiting cells, the run
+       fails at the ``STATUS`` read, which shows that the header had been
+       taken while the cell waited.
+     - R2, D6
    * - ``+test=overrun``
      - ``llr_ready`` low from the start of a 128-symbol run with gaps until
        symbol 65 has arrived. The received stream must be the expected
@@ -212,7 +252,16 @@ Runs
        profile 0, the new B and the estimate word of the refused writes read
        back, an estimate word written while halted reads back equal, and a
        second case runs B with its new bit loading without reloading it.
-     - R1, R8
+       Before the phase steps, while halted and drained after the reset,
+       ``TI_DEPTH`` is written across the range of each mode. 33, 63 and 0x61
+       are refused in 4K mode and 17 in 8K mode, each leaving the old value.
+       32, 0xE0 (read back as 32) and 17 are accepted in 4K mode and 16, 0x50
+       (read back as 16) and 0 in 8K mode. A ``CTRL`` write that sets
+       ``fft_8k`` is refused at a depth of 32 or 17, also together with
+       ``run``, and leaves ``CTRL`` at 0. At a depth of 16 it is accepted.
+       On the RTL of 5db6652, from before the range check, the run fails at
+       the write of 33.
+     - R1, R8, D7
    * - ``+test=core_reset``
      - A 20-cycle core reset in mid-traffic with ``llr_ready`` low and a beat
        waiting, then core reset pulses of 2 and 4 cycles in mid-traffic at read
@@ -316,7 +365,7 @@ The overrun run must fill the ring of 63 slots of 4096 cells at the input rate
 before the first drop, which takes about 524,000 cycles, and the whole period
 of 128 symbols takes about 1,050,000 cycles at the input. The back end reads
 the held slots at one word a cycle and has caught up by the last symbol. This
-run alone takes about 1,090,000 cycles, more than a third of the 2.9 million
+run alone takes about 1,090,000 cycles, more than a third of the 3.0 million
 cycles of all runs.
 
 The final hold of the stalls run keeps the LLR output register full, so it
@@ -329,6 +378,12 @@ that one cycle. A register read samples ``drained`` once per access, every 32
 ``clk`` cycles or so, so a run that must catch it needs about 32 drains of one
 symbol each at different offsets, about 420,000 cycles or an eighth of the
 bench's time. The bench has no such run.
+
+The stalls run holds the waiting cell of profile 1 only in the codeword
+split's output register. A cell can also wait in either of the lookup's two
+request registers, while the mark readers keep its profile SRAM busy, but the
+ports give no control over the cycles in which those readers ask, so that case
+is covered by the register unit bench alone.
 
 The register port is checked at eight ``cfg_clk`` phases while the slice is
 halted. During traffic ``cfg_clk`` keeps its phase on the falling edges of

@@ -191,6 +191,8 @@ module demod_tb;
   logic [31:0]  llr_symbols [MaxSymbols];
   logic [79:0]  alternate_beats [MaxBeats];
   logic [31:0]  alternate_symbols [MaxSymbols];
+  logic [79:0]  renewed_beats [MaxBeats];
+  logic [31:0]  renewed_symbols [MaxSymbols];
   logic [26:0]  ncp_beats [MaxNcpBeats];
   logic [31:0]  ncp_symbols [MaxSymbols];
 
@@ -202,11 +204,13 @@ module demod_tb;
   int profile_count;
   int estimate_count;
   int has_alternate;
+  int has_renewed;
   int expected_ncp_errors;
   int interleaver_depth;
   int sample_base [MaxSymbols];
   int llr_base [MaxSymbols];
   int alternate_base [MaxSymbols];
+  int renewed_base [MaxSymbols];
   int ncp_base [MaxSymbols];
 
   // profile and estimate contents as the bench expects them in the SRAMs
@@ -231,6 +235,7 @@ module demod_tb;
     has_alternate = int'(case_info[6]);
     expected_ncp_errors = int'(case_info[8]);
     interleaver_depth = int'(case_info[9]);
+    has_renewed = int'(case_info[10]);
     if (received_count == 0 || received_count > MaxSymbols || data_count > MaxSymbols) begin
       fail($sformatf("case %s: bad header", name));
     end
@@ -270,6 +275,17 @@ module demod_tb;
       end
       if (total > MaxBeats) fail($sformatf("case %s: too many alternate beats", name));
       if (total != 0) $readmemh({case_dir, "alternate.hex"}, alternate_beats);
+    end
+
+    if (has_renewed != 0) begin
+      $readmemh({case_dir, "renewed_symbols.hex"}, renewed_symbols);
+      total = 0;
+      for (int s = 0; s < data_count; s++) begin
+        renewed_base[s] = total;
+        total += int'(renewed_symbols[s][15:0]);
+      end
+      if (total > MaxBeats) fail($sformatf("case %s: too many renewed beats", name));
+      if (total != 0) $readmemh({case_dir, "renewed.hex"}, renewed_beats);
     end
 
     total = 0;
@@ -371,31 +387,58 @@ module demod_tb;
   end
 
   // LLR stream checker
+  // Each data symbol must match one of up to three expected streams: the case
+  // as loaded, the alternate profile enables and the renewed profile words. A
+  // run moves through them in that order and never back, so a symbol is
+  // matched against the stream of the symbol before it and the later ones.
+  localparam int StreamLoaded = 0;
+  localparam int StreamAlternate = 1;
+  localparam int StreamRenewed = 2;
+
   bit      llr_armed = 1'b0;
   bit      drops_allowed = 1'b0;
   int      llr_symbol = 0;
   int      llr_index = 0;
-  bit      llr_alternate = 1'b0;
-  bit      alternate_seen = 1'b0;
+  int      llr_stream = StreamLoaded;
+  int      stream_floor = StreamLoaded;
+  int      symbol_stream [MaxSymbols];
   int      missing_symbols = 0;
   int      missing_list [$];
   int      expected_skipped = 0;
   longint  llr_received = 0;
   realtime last_beat_time [MaxSymbols];
+  int      ready_credit = 0;
 
-  function automatic int symbol_beats(int s, bit alternate);
-    if (alternate) return int'(alternate_symbols[s][15:0]);
-    return int'(llr_symbols[s][15:0]);
+  function automatic bit stream_present(int stream);
+    case (stream)
+      StreamLoaded: return 1'b1;
+      StreamAlternate: return has_alternate != 0;
+      default: return has_renewed != 0;
+    endcase
   endfunction
 
-  function automatic int symbol_skipped(int s, bit alternate);
-    if (alternate) return int'(alternate_symbols[s][31:16]);
-    return int'(llr_symbols[s][31:16]);
+  function automatic int symbol_beats(int s, int stream);
+    case (stream)
+      StreamAlternate: return int'(alternate_symbols[s][15:0]);
+      StreamRenewed: return int'(renewed_symbols[s][15:0]);
+      default: return int'(llr_symbols[s][15:0]);
+    endcase
   endfunction
 
-  function automatic logic [79:0] expected_beat(int s, int index, bit alternate);
-    if (alternate) return alternate_beats[alternate_base[s] + index];
-    return llr_beats[llr_base[s] + index];
+  function automatic int symbol_skipped(int s, int stream);
+    case (stream)
+      StreamAlternate: return int'(alternate_symbols[s][31:16]);
+      StreamRenewed: return int'(renewed_symbols[s][31:16]);
+      default: return int'(llr_symbols[s][31:16]);
+    endcase
+  endfunction
+
+  function automatic logic [79:0] expected_beat(int s, int index, int stream);
+    case (stream)
+      StreamAlternate: return alternate_beats[alternate_base[s] + index];
+      StreamRenewed: return renewed_beats[renewed_base[s] + index];
+      default: return llr_beats[llr_base[s] + index];
+    endcase
   endfunction
 
   function automatic string beat_text(logic [79:0] beat);
@@ -408,48 +451,53 @@ module demod_tb;
     drops_allowed = drops;
     llr_symbol = 0;
     llr_index = 0;
-    llr_alternate = 1'b0;
-    alternate_seen = 1'b0;
+    llr_stream = StreamLoaded;
+    stream_floor = StreamLoaded;
+    foreach (symbol_stream[s]) symbol_stream[s] = -1;
     missing_symbols = 0;
     missing_list.delete();
     expected_skipped = 0;
   endtask
 
+  function automatic void choose_stream(int s, int stream);
+    stream_floor = stream;
+    symbol_stream[s] = stream;
+    expected_skipped += symbol_skipped(s, stream);
+  endfunction
+
   // A symbol with no beats in the chosen stream is passed over when the next
   // beat arrives, since the link carries nothing for it.
   function automatic bit pass_empty(int s);
-    if (!alternate_seen && symbol_beats(s, 1'b0) == 0) begin
-      expected_skipped += symbol_skipped(s, 1'b0);
-      return 1'b1;
-    end
-    if (has_alternate != 0 && symbol_beats(s, 1'b1) == 0) begin
-      alternate_seen = 1'b1;
-      expected_skipped += symbol_skipped(s, 1'b1);
-      return 1'b1;
+    for (int stream = stream_floor; stream <= StreamRenewed; stream++) begin
+      if (stream_present(stream) && symbol_beats(s, stream) == 0) begin
+        choose_stream(s, stream);
+        return 1'b1;
+      end
     end
     return 1'b0;
   endfunction
 
   function automatic void start_symbol(logic [79:0] beat);
     int s;
+    int found;
     s = llr_symbol;
     while (1) begin
       if (s >= data_count) fail($sformatf("LLR beat after the last expected symbol: %s", beat_text(beat)));
-      if (!alternate_seen && symbol_beats(s, 1'b0) != 0 && beat == expected_beat(s, 0, 1'b0)) begin
-        llr_alternate = 1'b0;
-        expected_skipped += symbol_skipped(s, 1'b0);
-        break;
+      found = -1;
+      for (int stream = stream_floor; stream <= StreamRenewed && found < 0; stream++) begin
+        if (stream_present(stream) && symbol_beats(s, stream) != 0 && beat == expected_beat(s, 0, stream)) begin
+          found = stream;
+        end
       end
-      if (has_alternate != 0 && symbol_beats(s, 1'b1) != 0 && beat == expected_beat(s, 0, 1'b1)) begin
-        llr_alternate = 1'b1;
-        alternate_seen = 1'b1;
-        expected_skipped += symbol_skipped(s, 1'b1);
+      if (found >= 0) begin
+        choose_stream(s, found);
+        llr_stream = found;
         break;
       end
       if (!pass_empty(s)) begin
         if (!drops_allowed) begin
           fail($sformatf("LLR mismatch at data symbol %0d beat 0: got %s, expected %s", s, beat_text(beat),
-                         beat_text(expected_beat(s, 0, alternate_seen))));
+                         beat_text(expected_beat(s, 0, stream_floor))));
         end
         missing_symbols++;
         missing_list.push_back(s);
@@ -464,15 +512,15 @@ module demod_tb;
     logic [79:0] expected;
     if (!llr_armed) fail($sformatf("LLR beat while none is expected: %s", beat_text(beat)));
     if (llr_index == 0) start_symbol(beat);
-    expected = expected_beat(llr_symbol, llr_index, llr_alternate);
+    expected = expected_beat(llr_symbol, llr_index, llr_stream);
     if (beat != expected) begin
-      fail($sformatf("LLR mismatch at data symbol %0d beat %0d%s: got %s, expected %s", llr_symbol, llr_index,
-                     llr_alternate ? " (alternate)" : "", beat_text(beat), beat_text(expected)));
+      fail($sformatf("LLR mismatch at data symbol %0d beat %0d (stream %0d): got %s, expected %s", llr_symbol,
+                     llr_index, llr_stream, beat_text(beat), beat_text(expected)));
     end
     llr_received++;
     progress();
     llr_index++;
-    if (llr_index == symbol_beats(llr_symbol, llr_alternate)) begin
+    if (llr_index == symbol_beats(llr_symbol, llr_stream)) begin
       last_beat_time[llr_symbol] = $realtime;
       llr_symbol++;
       llr_index = 0;
@@ -482,14 +530,14 @@ module demod_tb;
   // The stream is complete once every remaining symbol is empty.
   function automatic bit llr_complete();
     int s;
-    bit saved_seen;
+    int saved_floor;
     int saved_skipped;
     if (llr_index != 0) return 1'b0;
-    saved_seen = alternate_seen;
+    saved_floor = stream_floor;
     saved_skipped = expected_skipped;
     for (s = llr_symbol; s < data_count; s++) begin
       if (!pass_empty(s)) begin
-        alternate_seen = saved_seen;
+        stream_floor = saved_floor;
         expected_skipped = saved_skipped;
         return 1'b0;
       end
@@ -499,7 +547,10 @@ module demod_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (core_judged && llr_valid && llr_ready) take_llr_beat({llr_profile, llr_last, llr_first, llr_count, llr_data});
+    if (core_judged && llr_valid && llr_ready) begin
+      take_llr_beat({llr_profile, llr_last, llr_first, llr_count, llr_data});
+      if (ready_credit != 0) ready_credit--;
+    end
   end
 
   // NCP result checker
@@ -560,6 +611,7 @@ module demod_tb;
   localparam int ReadyHigh = 0;
   localparam int ReadyRandom = 1;
   localparam int ReadyLow = 2;
+  localparam int ReadyCounted = 3;
   int ready_mode = ReadyHigh;
   int ready_percent = 60;
 
@@ -567,6 +619,7 @@ module demod_tb;
     case (ready_mode)
       ReadyHigh: llr_ready <= 1'b1;
       ReadyRandom: llr_ready <= $urandom_range(99) < ready_percent;
+      ReadyCounted: llr_ready <= ready_credit != 0;
       default: llr_ready <= 1'b0;
     endcase
   end
@@ -995,7 +1048,7 @@ module demod_tb;
 
     // held with two beats still owed, the slice is not drained
     total_beats = 0;
-    for (int s = 0; s < data_count; s++) total_beats += symbol_beats(s, 1'b0);
+    for (int s = 0; s < data_count; s++) total_beats += symbol_beats(s, StreamLoaded);
     wait (llr_received >= total_beats - 2);
     ready_mode = ReadyLow;
     repeat (3000) @(negedge clk);
@@ -1014,6 +1067,155 @@ module demod_tb;
     halt_run();
     check_counters("stalls", 0);
     ready_mode = ReadyHigh;
+  endtask
+
+  // Profiles 0 and 1 are disabled while the last cell of a codeword of
+  // profile 1 waits for its code. The link is stalled with 45 beats of the
+  // codeword owed, and single beats are then let through, far apart, until 21
+  // are owed. That packs the link, the LLR pipeline and the lookup queue with
+  // 20 cells and leaves the last one in the codeword split, and it has to wait
+  // there until the next data symbol's header has been taken with both
+  // profiles disabled. Only profile 1 may then read as in use. Profile 0 is
+  // enabled again before the symbol after next has arrived, and the symbol
+  // between carries profile 1 alone, so it skips the same codewords either way.
+  // At the end profile 1 is enabled alone with its new words, and while its
+  // cells stream profile 0 must read as not in use.
+  localparam int WaitOwedAtStall = 45;
+  localparam int WaitOwed = 21;
+
+  task automatic release_beats(int count);
+    ready_credit = count;
+    ready_mode = ReadyCounted;
+    wait (ready_credit == 0);
+  endtask
+
+  task automatic test_profile_wait();
+    logic [31:0]  wait_info [2];
+    logic [267:0] rewrite [64];
+    logic [255:0] other_word;
+    logic [31:0]  status;
+    int rewrite_count;
+    int wait_symbol;
+    int wait_word;
+    int wait_entry;
+    int other;
+    int polls;
+    int wait_beats;
+    longint stall_cycle;
+    longint ready_cycle;
+    logic [31:0] waiting_status;
+
+    load_case("profile_wait");
+    $readmemh({case_dir, "wait.hex"}, wait_info);
+    $readmemh({case_dir, "profile_rewrite.hex"}, rewrite);
+    wait_symbol = int'(wait_info[0]);
+    wait_word = int'(wait_info[1]);
+    wait_beats = symbol_beats(wait_symbol, StreamLoaded);
+    rewrite_count = 0;
+    wait_entry = -1;
+    while (rewrite_count < 64 && rewrite[rewrite_count][267:265] == 3'b0
+           && rewrite[rewrite_count][264:263] == 2'd1) begin
+      if (int'(rewrite[rewrite_count][264:256]) == wait_word) wait_entry = rewrite_count;
+      rewrite_count++;
+    end
+    if (wait_entry < 0) fail("profile wait: the waiting cell's word is not among the rewritten words");
+    reset_core(6);
+    settle_core();
+    memory.set_latency(2, 8);
+    configure(1'b1);
+    arm_llr(1'b0);
+    arm_ncp(1'b0);
+    ready_mode = ReadyHigh;
+    start_run();
+    fork
+      send_symbols(0, received_count);
+      begin
+        // stall inside the codeword, then disable both profiles
+        wait (llr_symbol == wait_symbol && llr_index == wait_beats - WaitOwedAtStall);
+        ready_mode = ReadyLow;
+        stall_cycle = cycle;
+        reg_write(RegProfileEn, 32'h0);
+        repeat (300) @(negedge clk);
+
+        // single beats until the last cell is left in the split
+        while (llr_index < wait_beats - WaitOwed) begin
+          release_beats(1);
+          repeat (150) @(negedge clk);
+        end
+        ready_mode = ReadyLow;
+
+        // the next header is taken once its NCP result is out
+        wait (ncp_symbol > wait_symbol + 1);
+        repeat (2000) @(negedge clk);
+        if (llr_symbol != wait_symbol || llr_index != wait_beats - WaitOwed) begin
+          fail("profile wait: beats passed during the stall");
+        end
+
+        // profile 1 alone stays in use
+        reg_read(RegStatus, status);
+        waiting_status = status;
+        if ((status & 32'hF2) != 32'h20) begin
+          fail($sformatf("profile wait: STATUS reads 0x%08x with a cell of profile 1 waiting", status));
+        end
+
+        // profile 0 again, before the symbol after next can reach the demapper
+        if (fft_symbols_sent > wait_symbol + 2) fail("profile wait: the symbol after next arrived with profile 0 off");
+        reg_write(RegProfileEn, 32'h1);
+
+        // its commit is refused, and profile 2 can be committed
+        table_store(1'b1, wait_word, rewrite[wait_entry][255:0], 1'b1);
+        other = 256 + wait_word % 128;
+        other_word = {8{$urandom}};
+        table_store(1'b1, other, other_word);
+        profile_image[other] = other_word;
+        profile_known[other] = 1'b1;
+
+        // the waiting cell leaves with the old bit loading and frees profile 1
+        ready_mode = ReadyHigh;
+        ready_cycle = cycle;
+        polls = 0;
+        do begin
+          reg_read(RegStatus, status);
+          polls++;
+          if (polls > 100) fail($sformatf("profile wait: STATUS still reads 0x%08x after the stall", status));
+        end while (status[5]);
+
+        // new bit loading, then profile 1 enabled alone
+        for (int i = 0; i < rewrite_count; i++) begin
+          table_store(1'b1, int'(rewrite[i][264:256]), rewrite[i][255:0]);
+          profile_image[rewrite[i][264:256]] = rewrite[i][255:0];
+        end
+        reg_write(RegProfileEn, 32'h2);
+
+        // Each cell's request counts for its own profile only. The first
+        // codeword of a symbol is profile 1's, so 20 reads fall among its
+        // requests. The band's cells come in a short fixed pattern of cycles,
+        // and a read samples at one clk phase of its cfg_clk period, so the
+        // cfg_clk phase moves by one clk period before each read.
+        wait (llr_stream == StreamRenewed);
+        repeat (20) begin
+          shift_cfg_clk(period_ns);
+          reg_expect(RegStatus, 32'h0000_00F0, 32'h20, "profile wait: sampled enables in profile 1 traffic");
+        end
+      end
+    join
+    wait_outputs("profile_wait");
+    $display("profile wait: stall from cycle %0d to %0d, STATUS 0x%02x while the cell waited, free after %0d reads",
+             stall_cycle, ready_cycle, waiting_status, polls);
+    for (int s = 0; s < data_count; s++) $display("profile wait: data symbol %0d from stream %0d", s, symbol_stream[s]);
+
+    // old loading up to the stalled symbol, skipped while disabled, new loading after
+    if (symbol_stream[wait_symbol] != StreamLoaded) fail("profile wait: the stalled symbol left the old bit loading");
+    if (symbol_stream[wait_symbol + 1] != StreamAlternate) begin
+      fail("profile wait: the symbol after the stall did not skip profile 1");
+    end
+    if (symbol_stream[data_count - 1] != StreamRenewed) begin
+      fail("profile wait: the new bit loading never reached the link");
+    end
+    check_store_writes("profile_wait");
+    halt_run();
+    check_counters("profile_wait", 0);
+    table_check(1'b1, other, "profile 2 word committed while profile 1 waited");
   endtask
 
   // The back end is held from the start, so the ring fills and the first
@@ -1112,6 +1314,44 @@ module demod_tb;
     for (int i = 0; i < Taps; i++) reg_write(RegTapCoef + 12'(i), 32'h0);
   endtask
 
+  // TI_DEPTH against the range of the mode, halted and drained after a reset
+  task automatic test_depth_rules();
+    reg_write_refused(RegTiDepth, 32'd33);
+    reg_expect(RegTiDepth, 32'hFFFF_FFFF, 32'd1, "TI_DEPTH after 33 in 4K mode");
+    reg_write_refused(RegTiDepth, 32'h3F);
+    reg_expect(RegTiDepth, 32'hFFFF_FFFF, 32'd1, "TI_DEPTH after 63 in 4K mode");
+    reg_write(RegTiDepth, 32'd32);
+    reg_expect(RegTiDepth, 32'hFFFF_FFFF, 32'd32, "TI_DEPTH of 32 in 4K mode");
+    reg_write_refused(RegCtrl, 32'h2);
+    reg_expect(RegCtrl, 32'hFFFF_FFFF, 32'h0, "CTRL after 8K mode at depth 32");
+
+    // 8K mode
+    reg_write(RegTiDepth, 32'd16);
+    reg_write(RegCtrl, 32'h2);
+    reg_expect(RegCtrl, 32'hFFFF_FFFF, 32'h2, "CTRL after 8K mode at depth 16");
+    reg_write_refused(RegTiDepth, 32'd17);
+    reg_expect(RegTiDepth, 32'hFFFF_FFFF, 32'd16, "TI_DEPTH after 17 in 8K mode");
+    reg_write(RegTiDepth, 32'h50);
+    reg_expect(RegTiDepth, 32'hFFFF_FFFF, 32'd16, "TI_DEPTH after 0x50 in 8K mode");
+    reg_write(RegTiDepth, 32'd0);
+    reg_expect(RegTiDepth, 32'hFFFF_FFFF, 32'd0, "TI_DEPTH of 0 in 8K mode");
+    reg_write(RegCtrl, 32'h0);
+    reg_write(RegTiDepth, 32'd32);
+    reg_expect(RegTiDepth, 32'hFFFF_FFFF, 32'd32, "TI_DEPTH of 32 back in 4K mode");
+
+    // 17 is allowed in 4K mode only, and the range is judged on bits [5:0]
+    reg_write(RegTiDepth, 32'd17);
+    reg_write_refused(RegCtrl, 32'h2);
+    reg_write_refused(RegCtrl, 32'h3);
+    reg_expect(RegCtrl, 32'hFFFF_FFFF, 32'h0, "CTRL after 8K mode at depth 17");
+    reg_write_refused(RegTiDepth, 32'h61);
+    reg_expect(RegTiDepth, 32'hFFFF_FFFF, 32'd17, "TI_DEPTH after 0x61 in 4K mode");
+    reg_write(RegTiDepth, 32'hE0);
+    reg_expect(RegTiDepth, 32'hFFFF_FFFF, 32'd32, "TI_DEPTH after 0xE0 in 4K mode");
+    reg_write(RegTiDepth, 32'd1);
+    reg_expect(RegStatus, 32'h0000_00FF, 32'h2, "STATUS after the depth writes");
+  endtask
+
   // Profile B is disabled and rewritten while symbols carrying A and B run.
   task automatic test_registers();
     logic [31:0] value;
@@ -1150,6 +1390,7 @@ module demod_tb;
     reg_expect(RegNcpConfig, 32'hFFFF_FFFF, 32'h1F0F, "NCP_CONFIG writable bits");
     reg_write(RegTapCoef + 12'(Taps - 1), 32'hFFFF_FABC);
     reg_expect(RegTapCoef + 12'(Taps - 1), 32'hFFFF_FFFF, 32'h0000_0ABC, "last TAP_COEF writable bits");
+    test_depth_rules();
     test_cfg_phases();
 
     configure(1'b1);
@@ -1201,7 +1442,7 @@ module demod_tb;
       end
     join
     wait_outputs("profiles_ab");
-    if (!alternate_seen) fail("profile B was never skipped");
+    if (stream_floor == StreamLoaded) fail("profile B was never skipped");
     halt_run();
     reg_expect(RegStatus, 32'h0000_00F0, 32'h0000_0010, "sampled enables after B was disabled");
     check_counters("profiles_ab", 0);
@@ -1518,7 +1759,10 @@ module demod_tb;
         test_plain("saturation", 3, 3);
       end
       "ncp": test_ncp();
-      "stalls": test_stalls();
+      "stalls": begin
+        test_stalls();
+        test_profile_wait();
+      end
       "overrun": test_overrun();
       "registers": test_registers();
       "core_reset": test_core_reset();

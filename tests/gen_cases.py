@@ -136,8 +136,13 @@ def llr_streams(result):
     return beats, counts
 
 
-def write_case(name, config, prof_words, est_words, symbols, alternate_profile_en=None, profile_words=None):
-    """Runs the model on one case and writes the files that the bench reads."""
+def write_case(name, config, prof_words, est_words, symbols, alternate_profile_en=None, profile_words=None,
+               renewed_words=None, renewed_profile_en=None):
+    """Runs the model on one case and writes the files that the bench reads.
+
+    The alternate stream has other profile enables, and the renewed stream other
+    profile words, with the case's enables unless it is given its own.
+    """
     fft_8k = bool(config['fft_8k'])
     low, high = limit_band(symbols, prof_words, fft_8k)
     result = demod.run(config, prof_words, est_words, symbols)
@@ -175,7 +180,18 @@ def write_case(name, config, prof_words, est_words, symbols, alternate_profile_e
         beats, counts = llr_streams(other)
         write_file(directory, 'alternate.hex', hex_lines(beats, 20))
         write_file(directory, 'alternate_symbols.hex', hex_lines(counts, 8))
+        result['alternate'] = other
         alternate = 1
+
+    renewed = 0
+    if renewed_words is not None:
+        enables = config['profile_en'] if renewed_profile_en is None else renewed_profile_en
+        other = demod.run(dict(config, profile_en=enables), renewed_words, est_words, symbols)
+        beats, counts = llr_streams(other)
+        write_file(directory, 'renewed.hex', hex_lines(beats, 20))
+        write_file(directory, 'renewed_symbols.hex', hex_lines(counts, 8))
+        result['renewed'] = other
+        renewed = 1
 
     ncp = [ncp_beat(b) for beats_of_symbol in result['ncp_beats'] for b in beats_of_symbol]
     write_file(directory, 'ncp.hex', hex_lines(ncp, 7))
@@ -192,6 +208,7 @@ def write_case(name, config, prof_words, est_words, symbols, alternate_profile_e
         sum(s['skipped_codewords'] for s in result['data_symbols']),
         ncp_errors(result),
         common.depth(config['ti_depth']),
+        renewed,
     ]
     write_file(directory, 'case.hex', hex_lines(header, 8))
     return result
@@ -323,6 +340,72 @@ def profiles_ab():
     symbols, info = transmit.make_case(config, rewritten, 4, 21, channel='smooth', snr_db=30, plan=plan)
     write_case('profiles_ab_after', config, rewritten, transmit.estimate_words(info['channel'][0], False), symbols,
                profile_words=[])
+
+
+WAIT_PROFILE = 1
+WAIT_SYMBOL = 1
+WAIT_TAIL = 64
+
+
+def profile_wait():
+    # Profile 1 at QPSK ends data symbol 1 with a codeword of 64 cells, whose
+    # last cell the bench leaves waiting in the demapper while it disables
+    # profiles 0 and 1 and rewrites profile 1. Data symbol 2 carries profile 1
+    # alone, so nothing follows the waiting cell, and it has the same beats
+    # with profile 0 disabled or enabled. Profile 1 is then enabled alone with
+    # its new words. Every other symbol starts with profile 1, so its first
+    # beat tells the three streams apart.
+    p = WAIT_PROFILE
+    config = make_config(ti_depth=1, fi_key=0x1E7, profile_en=0x1 | 1 << p, ncp_blocks=4)
+    low, high = 1536, 2560
+    prof_words = narrow_profiles(False, low, high, [6, 2, 0, 0], continual=[1600, 2222])
+
+    def plan(s, cells, rng):
+        if s == WAIT_SYMBOL + 1:
+            return [(0, p), (cells // 2, p)]
+        return [(0, p), (cells // 4, 0), (cells - WAIT_TAIL, p)]
+
+    # A flat channel gives equal estimate words, which load quickly.
+    symbols, info = transmit.make_case(config, prof_words, 5, 27, channel='flat', snr_db=30, plan=plan)
+    est_words = transmit.estimate_words(info['channel'][0], False)
+
+    # new bit loading of profile 1, committed while it is disabled
+    n = 4096
+    rewritten = list(prof_words)
+    common.set_profile_codes(rewritten, p, [4] * n)
+    result = write_case('profile_wait', config, prof_words, est_words, symbols, alternate_profile_en=0x1,
+                        renewed_words=rewritten, renewed_profile_en=1 << p)
+    words_p = [128 * p + w for w in range(low // 64, (high - 1) // 64 + 1)]
+    directory = os.path.join(CASES, 'profile_wait')
+    write_file(directory, 'profile_rewrite.hex', hex_lines([(w << 256) | rewritten[w] for w in words_p], 67))
+
+    # the waiting cell: its data symbol and the profile word that its code comes from
+    tail = info['data'][WAIT_SYMBOL]['codewords'][-1]
+    assert tail['profile'] == p and tail['end'] - tail['start'] == WAIT_TAIL, tail
+    wait_word = 128 * p + tail['subcarriers'][-1] // 64
+    assert wait_word in words_p
+    write_file(directory, 'wait.hex', hex_lines([WAIT_SYMBOL, wait_word], 8))
+
+    # first beats per stream, and the disabled profile's symbol without beats
+    streams = [result['data_symbols'], result['alternate']['data_symbols'], result['renewed']['data_symbols']]
+    for s, symbol in enumerate(result['data_symbols']):
+        first = symbol['llr_beats'][0]
+        assert first[1] == 2 and first[4] == p, (s, first)
+        renewed = streams[2][s]['llr_beats'][0]
+        assert renewed[1] == 4 and renewed[4] == p, (s, renewed)
+        alternate = streams[1][s]
+        if s == WAIT_SYMBOL + 1:
+            assert alternate['llr_beats'] == [] and alternate['skipped_codewords'] == 2, alternate
+        else:
+            assert alternate['llr_beats'][0][4] == 0, (s, alternate['llr_beats'][0])
+
+    # The bench passes over the empty symbol only if no first beat of the next
+    # symbol matches it in a stream with beats.
+    empty = WAIT_SYMBOL + 1
+    passed = {streams[k][empty]['llr_beats'][0] for k in (0, 2)}
+    assert not passed & {streams[k][empty + 1]['llr_beats'][0] for k in range(3)}
+    last = result['data_symbols'][WAIT_SYMBOL]['llr_beats'][-WAIT_TAIL:]
+    assert all(beat[1] == 2 and beat[4] == p for beat in last)
 
 
 def sweep():
@@ -514,6 +597,7 @@ def main():
     overrun()
     reset_static()
     profiles_ab()
+    profile_wait()
     sweep()
     ncp_failures()
     all_excluded()
