@@ -69,8 +69,13 @@ def core_area(rows):
     return (right - left) * (top - bottom)
 
 
-estimate = round((die_height - 2 * margin_um) / row)
-rows = min(range(estimate - 16, estimate + 16), key=lambda count: abs(core_area(count) - core_need))
+# A fixed row count keeps the frozen outline when the netlist grows; the
+# utilization then rises instead.
+if os.environ.get("CORE_ROWS"):
+    rows = int(os.environ["CORE_ROWS"])
+else:
+    estimate = round((die_height - 2 * margin_um) / row)
+    rows = min(range(estimate - 16, estimate + 16), key=lambda count: abs(core_area(count) - core_need))
 die_width, die_height, core = outline(rows)
 core_width = core[2] - core[0]
 core_height = core[3] - core[1]

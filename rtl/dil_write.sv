@@ -192,6 +192,19 @@ module dil_write (
 
   assign read_slot_dropped = read_drop[read_slot];
 
+  // The depth that the run started with. TI_DEPTH may be written while the
+  // slice is halted and drained, and the incomplete tail of the run must not
+  // look complete under a smaller depth.
+  logic [5:0] run_depth;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_depth <= 6'd1;
+    end else if (restart) begin
+      run_depth <= depth;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_ready <= 1'b0;
@@ -199,7 +212,7 @@ module dil_write (
       ring_slot  <= '0;
     end else begin
       ring_ready <= ~read_done & ~restart & (lag != 16'd0) & ~read_slot_dropped
-                    & (end_lag >= {10'd0, depth}) & (head_lag != 16'd0);
+                    & (end_lag >= {10'd0, run_depth}) & (head_lag != 16'd0);
       ring_skip  <= ~read_done & ~restart & (lag != 16'd0) & read_slot_dropped
                     & (end_lag != 16'd0) & (head_lag != 16'd0);
       ring_slot  <= read_slot;
@@ -412,9 +425,31 @@ module dil_write (
     end
   end
 
+  // The port's address and data load only with a write, so that they keep
+  // the last written address and word between writes.
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk      (clk),
+    .enable   (cell_write | result_write),
+    .reset    (rst),
+    .scan_en  (scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      dil_wr_addr <= '0;
+      dil_wr_data <= '0;
+    end else begin
+      dil_wr_addr <= cell_write ? cell_address : result_address;
+      dil_wr_data <= cell_write ? s2_word : hold_data;
+    end
+  end
+
   clock_gate u_write_gate (
     .clk      (clk),
-    .enable   (s2_valid | hold_valid),
+    .enable   (s2_valid),
     .reset    (rst),
     .scan_en  (scan_en),
     .gated_clk(write_clk)
@@ -422,14 +457,10 @@ module dil_write (
 
   always_ff @(posedge write_clk) begin
     if (rst) begin
-      dil_wr_addr     <= '0;
-      dil_wr_data     <= '0;
       ncp_cell_data   <= '0;
       ncp_symbol_slot <= '0;
       ncp_symbol_drop <= 1'b0;
     end else begin
-      dil_wr_addr     <= s2_valid ? cell_address : result_address;
-      dil_wr_data     <= s2_valid ? s2_word : hold_data;
       ncp_cell_data   <= s2_cell;
       ncp_symbol_slot <= s2_rx_slot;
       ncp_symbol_drop <= s2_current;

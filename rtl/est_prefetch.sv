@@ -95,8 +95,10 @@ module est_prefetch #(
   end
 
   // The interlock and space checks are registered. They are one cycle old, so
-  // a word is fetched only when the previous cycle did not advance, and the
-  // counts that moved since can only have made the checks pass more easily.
+  // a word is fetched only when the previous cycle did not advance, publish or
+  // pop a mark word (each of which changes the position that the checks were
+  // taken at), and the counts that moved since can only have made the checks
+  // pass more easily.
   // A mark word is popped from a register one cycle after its last word.
   assign head_ready = head_valid && !pop_pending_q;
   assign fetch = head_ready && !hold_end && word_valid != 8'd0
@@ -131,7 +133,7 @@ module est_prefetch #(
       read_address  <= word_index[8:1];
       final_ok_q    <= final_lead[11] || final_lead[10:9] == 2'b00;
       space_ok_q    <= alloc_lead <= 8'(LIMIT);
-      fresh_q       <= !advance && !publish;
+      fresh_q       <= !advance && !publish && !pop_pending_q;
       pop_pending_q <= advance && last_step;
       end_publish   <= publish;
       alloc_q       <= alloc_next;

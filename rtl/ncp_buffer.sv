@@ -2,9 +2,10 @@
 // Each NCP cell is demapped to two 3-bit channel LLRs with one shared multiplier
 // (I in the first cycle, Q in the second), scaled by the block exponent that
 // the block's first cell sets, and the pair is shifted into the eight-cell
-// chain of its block slot and column. Blocks 0 to 6 use slots 0 to 6 and
-// block 7 reuses slot 0. The decoder empties a slot by shifting all six chains
-// of the slot out together, one cell every two cycles.
+// chain of its block slot and column. The store has two banks of eight slots,
+// one bank for each symbol parity, and block j of a symbol goes to slot j of
+// its bank. The decoder empties a slot by shifting all six chains of the slot
+// out together, one cell every two cycles.
 module ncp_buffer (
   input  logic        clk,
   input  logic        rst,
@@ -18,13 +19,14 @@ module ncp_buffer (
   input  logic        symbol_end,
   input  logic [5:0]  symbol_slot,
 
+  input  logic        read_bank,
   input  logic [2:0]  read_slot,
   input  logic        read_shift,
   output logic [35:0] read_cells,
 
   output logic [3:0]  written_blocks,
   output logic        writing,
-  output logic [3:0]  writing_block,
+  output logic        writing_bank,
   output logic        end_valid,
   output logic [5:0]  end_slot,
   output logic        end_complete,
@@ -130,10 +132,11 @@ module ncp_buffer (
   logic [2:0] write_column;
   logic [3:0] write_block;
   logic [2:0] write_slot;
+  logic       write_bank;
   logic       block_full;
 
   assign write      = product_q & blocks_ok & (write_block < blocks);
-  assign write_slot = (write_block[2:0] == 3'd7) ? 3'd0 : write_block[2:0];
+  assign write_slot = write_block[2:0];
   assign block_full = (write_cell == 3'd7) & (write_column == 3'd5);
 
   // Symbol end, delayed past the last write
@@ -148,6 +151,7 @@ module ncp_buffer (
       write_cell   <= '0;
       write_column <= '0;
       write_block  <= '0;
+      write_bank   <= 1'b0;
     end else begin
       end_delay    <= {end_delay[2:0], symbol_end};
       end_valid    <= end_delay[3];
@@ -156,6 +160,7 @@ module ncp_buffer (
         write_cell   <= '0;
         write_column <= '0;
         write_block  <= '0;
+        write_bank   <= ~write_bank;
       end else if (write) begin
         write_cell <= write_cell + 3'd1;
         if (write_cell == 3'd7) begin
@@ -238,27 +243,28 @@ module ncp_buffer (
 
   assign written_blocks = write_block;
   assign writing        = write;
-  assign writing_block  = write_block;
+  assign writing_bank   = write_bank;
 
   // Cells come from subcarriers, at least two cycles apart
   assert property (@(posedge clk) disable iff (rst) !$past(cell_valid) || ~cell_valid);
   assign idle = ~in_valid & ~product_i & ~product_q & (end_delay == 4'd0) & ~end_valid & (write_block == 4'd0)
                 & (write_cell == 3'd0) & (write_column == 3'd0);
 
-  // Block store: seven slots of six chains of eight cells
-  logic [5:0] tail [7][6];
+  // Block store: two banks of eight slots of six chains of eight cells
+  logic [5:0] tail [2][8][6];
   logic [5:0] write_pair;
 
   assign write_pair = {llr_q, llr_i};
 
-  for (genvar s = 0; s < 7; s++) begin : g_slot
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+  for (genvar s = 0; s < 8; s++) begin : g_slot
     for (genvar c = 0; c < 6; c++) begin : g_chain
       logic       chain_enable;
       logic       chain_clk;
       logic [5:0] stage [8];
 
-      assign chain_enable = (write & (write_slot == 3'(s)) & (write_column == 3'(c)))
-                            | (read_shift & (read_slot == 3'(s)));
+      assign chain_enable = (write & (write_bank == 1'(b)) & (write_slot == 3'(s)) & (write_column == 3'(c)))
+                            | (read_shift & (read_bank == 1'(b)) & (read_slot == 3'(s)));
 
       clock_gate u_chain_gate (
         .clk      (clk),
@@ -278,17 +284,20 @@ module ncp_buffer (
         end
       end
 
-      assign tail[s][c] = ~stage[7];
+      assign tail[b][s][c] = ~stage[7];
     end
+  end
   end
 
   // Chain tails of the slot being read
   always_comb begin
     read_cells = '0;
-    for (int s = 0; s < 7; s++) begin
-      for (int c = 0; c < 6; c++) begin
-        if (read_slot == 3'(s)) begin
-          read_cells[6 * c +: 6] = tail[s][c];
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int c = 0; c < 6; c++) begin
+          if (read_bank == 1'(b) && read_slot == 3'(s)) begin
+            read_cells[6 * c +: 6] = tail[b][s][c];
+          end
         end
       end
     end

@@ -65,12 +65,13 @@ module ncp_decoder (
   assign blocks_ok = (blocks >= 4'd2) & (blocks <= 4'd8);
 
   // Block store
+  logic        read_bank;
   logic [2:0]  read_slot;
   logic        read_shift;
   logic [35:0] read_cells;
   logic [3:0]  written_blocks;
   logic        writing;
-  logic [3:0]  writing_block;
+  logic        writing_bank;
   logic        end_valid;
   logic [5:0]  end_slot;
   logic        end_complete;
@@ -86,12 +87,13 @@ module ncp_decoder (
     .cell_data     (ncp_cell_data),
     .symbol_end    (ncp_symbol_end),
     .symbol_slot   (ncp_symbol_slot),
+    .read_bank     (read_bank),
     .read_slot     (read_slot),
     .read_shift    (read_shift),
     .read_cells    (read_cells),
     .written_blocks(written_blocks),
     .writing       (writing),
-    .writing_block (writing_block),
+    .writing_bank  (writing_bank),
     .end_valid     (end_valid),
     .end_slot      (end_slot),
     .end_complete  (end_complete),
@@ -184,7 +186,7 @@ module ncp_decoder (
   assign clean       = parity_all & parity_now & unchanged_all;
   assign stop        = boundary & (clean | (iteration == iteration_limit));
   assign write_enable = (state == DECODE) & valid_pipe[3] & ~stop;
-  assign read_slot   = (block[2:0] == 3'd7) ? 3'd0 : block[2:0];
+  assign read_slot   = block[2:0];
   assign read_shift  = (state == LOAD) & load_count[0];
 
   // Payload and CRC
@@ -457,23 +459,24 @@ module ncp_decoder (
     end
   end
 
+  // Store bank of the symbol being decoded. The buffer writes the symbols in
+  // the two banks in turn, and each ended symbol gets one result, so the
+  // decoder moves to the other bank with each result. While no ended symbol
+  // waits, the decoder works on the symbol being written, in the same bank.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_bank <= 1'b0;
+    end else if (result_done) begin
+      read_bank <= ~read_bank;
+    end
+  end
+
   // Store hazards
-  // A cell must never land in a slot whose block the decoder has yet to load.
-  // The block timing in the specification rules this out, and these checks
-  // stop a simulation that breaks it.
-  logic [3:0] loaded;
-  logic [2:0] writing_slot;
-  logic       older_needs;
-
-  assign loaded       = block + {3'd0, (state == DECODE) | (state == ALIGN) | (state == CAPTURE)};
-  assign writing_slot = (writing_block[2:0] == 3'd7) ? 3'd0 : writing_block[2:0];
-  assign older_needs  = (writing_slot != 3'd0) ? ((4'(writing_slot) >= loaded) & (4'(writing_slot) < blocks))
-                                               : ((loaded == 4'd0) | ((blocks == 4'd8) & (loaded <= 4'd7)));
-
+  // A cell must never land in the bank of an ended symbol whose result has
+  // not left. The block timing in the specification rules this out, and these
+  // checks stop a simulation that breaks it.
   assert property (@(posedge clk) disable iff (rst)
-                   !(writing & head_valid & head_complete & ~failed) || ~older_needs);
-  assert property (@(posedge clk) disable iff (rst)
-                   !(writing & (writing_block == 4'd7)) || (~head_valid & (loaded != 4'd0)) | failed);
+                   !(writing & head_valid & (writing_bank == read_bank)));
   assert property (@(posedge clk) disable iff (rst)
                    !end_valid || (queue_count != 2'd2) | result_done);
 
