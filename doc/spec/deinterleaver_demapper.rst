@@ -101,7 +101,9 @@ dropped. With this rule the flag of ``read_slot`` always describes o itself.
 
 ``ring_ready`` tells the read side that o is complete and not dropped:
 ``lag`` > 0, ``end_lag`` >= D and ``head_lag`` > 0 (received symbol o + D - 1
-has ended and the header of o has been written). ``ring_skip`` tells it that o
+has ended and the header of o has been written). This test takes D as it was
+at the run's ``b_first``, because ``TI_DEPTH`` may be written while the slice
+is halted and drained, and the incomplete tail of the run must stay unread. ``ring_skip`` tells it that o
 is dropped and that its own symbol and header have passed: ``lag`` > 0,
 ``end_lag`` > 0, ``head_lag`` > 0 and the flag set. Both are registered and are
 held low in the cycle after ``read_done``, so the read side never acts on a
@@ -198,8 +200,9 @@ when no symbol is being received, every ended symbol has its header, no beat or
 result word is in flight, the sequencer is idle with nothing ready or to skip,
 the return buffer is empty and the output stage holds nothing.
 
-The next ``b_first`` resets the ring counters, the slot counters and the flags,
-so the incomplete tail is forgotten and the new run starts at slot 0. The read
+The next ``b_first`` resets the ring counters, the slot counters and the flags
+and takes the run's depth, so the incomplete tail is forgotten and the new run
+starts at slot 0. The read
 side must be idle by then, because a read-out that finishes after the reset
 would be counted against the new run. The host therefore sets ``CTRL.run``
 again only after it has seen the slice drained. A restart before that is

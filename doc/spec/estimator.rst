@@ -141,7 +141,9 @@ the comparison of the prefetch position 512 s + w with ``final_count``, and it
 makes the smoothing of symbol r use the table after every update of the symbols
 before r. The interlock and window-space checks are registered, so a word is
 read at most every second cycle, while a word without a valid slot is skipped
-in one cycle. Reads of symbol r itself always come before its own updates,
+in one cycle. A read waits one cycle after every change of the position, the
+pop of a mark word included, so that the checks it uses were taken at its own
+position. Reads of symbol r itself always come before its own updates,
 because the smoothing path is ahead of the input.
 
 From the word buffers the valid slots are written into the window in slot

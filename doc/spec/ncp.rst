@@ -16,7 +16,7 @@ codeword pointer), but the code, the block size and the payload layout are the
 project's own. The code is not the one in that specification.
 
 The decoder demaps each NCP cell to two 3-bit channel LLRs as it arrives and
-keeps them in a block store of seven slots. A serial layered min-sum decoder
+keeps them in a block store of two banks of eight slots. A serial layered min-sum decoder
 takes one block at a time, processes two check rows a cycle and stops a block
 early once an iteration has satisfied every check. The message payloads feed a
 CRC that the last block must match. Every received symbol gets a result,
@@ -265,10 +265,13 @@ symbol, which only B above 8 produces, are ignored.
 Block store and timing
 ----------------------
 
-The store has seven slots of 96 channel LLRs. Block j of a symbol goes to
-slot j, except block 7, which reuses slot 0. Each slot is six shift chains of
-eight cells, one chain per base column, and the decoder empties a slot in 16
-cycles by shifting all six chains together into the column rings.
+The store has two banks of eight slots of 96 channel LLRs. The symbols take
+the banks in turn, and block j of a symbol goes to slot j of its bank. The
+write side turns to the other bank at each ``ncp_symbol_end``, and the decoder
+at each result that it sends, so the decoder always reads the bank of the
+symbol it works on. Each slot is six shift chains of eight cells, one chain
+per base column, and the decoder empties a slot in 16 cycles by shifting all
+six chains together into the column rings.
 
 A block takes the following cycles from the one in which the decoder starts
 it, for a block that converges after k iterations:
@@ -306,18 +309,18 @@ also finished the previous symbol before the next one starts, so one symbol is
 decoded at a time and the queue of ended symbols never holds more than one
 waiting entry (it has room for two).
 
-A slot may be written again only after the decoder has loaded its block. With
-the marks fixed while the slice runs, the NCP cells of consecutive symbols sit
-at nearly the same subcarriers, and the decoder loads block j of a symbol at
-most 771j + 17 cycles after the block 0 of that symbol is complete. Block 7 of
-a symbol starts at least 578 cycles after its block 0 is complete, and block j
-of the next symbol about one symbol period after block j of this one. Both are
-safe as long as block 0 of a symbol is complete no more than 1,990 cycles
-(about 990 subcarriers) earlier in its symbol than block 0 of the symbol
-before. The scattered pilots move the NCP cells by one subcarrier per
-128 at most, plus the length of any excluded run that a move crosses. The RTL
-has assertions that stop a simulation in which a cell lands in a slot that is
-still needed, cells come closer than two cycles, or the queue overflows.
+A bank may be written again only after the decoder has sent the result of
+the symbol that it holds. The symbol that writes a bank next is two symbols
+later, and its first cell arrives at least one symbol period (8,192 cycles)
+after the end of that symbol. The decoder sends the result of a symbol at most
+6,168 + 34 cycles after the symbol's end, even when every block of the symbol
+is complete only at its end, because it has then finished the symbol before
+(by the same bound, one symbol earlier). The store is therefore safe for every
+mark pattern and iteration count, with about 1,990 cycles to spare. The cells
+of the next symbol go to the other bank while the decoder still works on a
+symbol, whatever their place in the symbol. The RTL has assertions that stop a
+simulation in which a cell lands in the bank of a symbol whose result has not
+left, cells come closer than two cycles, or the queue overflows.
 
 Output order
 ------------
@@ -387,7 +390,7 @@ reset. Every other register of the unit has one.
      - Bits
      - Why no reset is needed
    * - block store chains (``ncp_buffer``)
-     - 2,016
+     - 4,608
      - a slot is read only after 48 cells of the block were shifted in
    * - column rings (``ncp_column``)
      - 480
