@@ -13,6 +13,8 @@ from model import estimator  # noqa: E402
 
 SCENARIOS = {
     # name: fft_8k, alpha, symbols, exclusion pattern, pilot density, coefficient style, input gaps
+    # A density of None puts a continual pilot in every valid slot in 8K mode
+    # and in every other valid slot in 4K mode.
     "edges_4k": (False, 2, 3, "edges", 0.05, "unity", "none"),
     "runs_8k": (True, 3, 2, "runs", 0.10, "unity", "none"),
     "dense_4k": (False, 0, 2, "none", 0.60, "random", "none"),
@@ -32,15 +34,53 @@ SCENARIOS = {
     "edgecount_4k": (False, 4, 2, "edgecount", 0.30, "unity", "none"),
     "restart_4k": (False, 3, 4, "edges", 0.30, "unity", "none"),
     "restart_8k": (True, 1, 3, "runs", 0.30, "random", "random"),
+    "spread_4k": (False, 2, 3, "spread12", None, "unity", "none"),
+    "spread_8k": (True, 1, 3, "spread12", None, "random", "none"),
+    "fewslots_4k": (False, 0, 3, "spread6", None, "random", "none"),
+    "fewslots_8k": (True, 3, 3, "spread6", None, "unity", "none"),
 }
+
+# Random marks with about 0.5% valid slots, one seed each
+SEED_OFFSET = {}
+for seed in range(1, 9):
+    for mode in ("4k", "8k"):
+        name = "rare%d_%s" % (seed, mode)
+        SCENARIOS[name] = (mode == "8k", seed % 4, 3, "rare", None, "unity", "none")
+        SEED_OFFSET[name] = 100 * seed + 50 * (mode == "8k")
 
 # Symbols of the first run where the scenario stops and starts again
 FIRST_RUN = {"restart_4k": 2, "restart_8k": 1}
 
 
+def chosen_slots(kind, count, rng):
+    if kind == "rare":
+        return [j for j in range(4096) if rng.random() < 0.005]
+
+    # One slot per stretch of the band, every other one in the first estimate
+    # word of its mark word, which is fetched right after a mark word pop.
+    number = int(kind[len("spread"):])
+    slots_per_mark = 64 if count == 4096 else 32
+    stretch = 4096 // number
+    slots = []
+    for i in range(number):
+        base = i * stretch
+        if i % 2 == 0:
+            mark = rng.randrange(base // slots_per_mark, (base + stretch) // slots_per_mark)
+            slots.append(max(base, mark * slots_per_mark + rng.randrange(8)))
+        else:
+            slots.append(rng.randrange(base, base + stretch))
+    return slots
+
+
 def excluded_pattern(kind, count, rng):
     excluded = [False] * count
-    if kind == "edges":
+    if kind == "rare" or kind.startswith("spread"):
+        excluded = [True] * count
+        width = count // 4096
+        for j in chosen_slots(kind, count, rng):
+            for k in range(width * j, width * j + width):
+                excluded[k] = False
+    elif kind == "edges":
         for k in range(count):
             excluded[k] = k < 148 or k >= count - 236 or 2000 <= k < 2011
     elif kind == "runs":
@@ -104,16 +144,31 @@ def main():
     args = parser.parse_args()
 
     fft_8k, alpha, symbols, pattern, density, style, gaps = SCENARIOS[args.scenario]
-    rng = random.Random(args.seed)
+    rng = random.Random(args.seed + SEED_OFFSET.get(args.scenario, 0))
     count = 8192 if fft_8k else 4096
     excluded = excluded_pattern(pattern, count, rng)
     coef = coefficients(style, rng, args.taps)
-    continual = {k for k in range(count) if rng.random() < density}
+    valid_slots = [j for j, valid in enumerate(estimator.slot_valid(excluded, fft_8k)) if valid]
+    if density is None:
+        continual = set()
+        for order, j in enumerate(valid_slots):
+            if fft_8k:
+                continual.add(2 * j + rng.randrange(2))
+            elif order % 2 == 0:
+                continual.add(j)
+    else:
+        continual = {k for k in range(count) if rng.random() < density}
 
     table = [rng.getrandbits(256) for _ in range(estimator.WORDS)]
     extremes = (32767, 32766, 32765, -32768, -32767, 2, 1, 0, -1, -2)
     for slot in rng.sample(range(estimator.SLOTS), 200):
         estimator.set_slot(table, slot, rng.choice(extremes), rng.choice(extremes))
+
+    # Every valid slot gets its own value, so that an entry read from the wrong
+    # slot or symbol changes S.
+    if density is None:
+        for j, piece in zip(valid_slots, rng.sample(range(1 << 32), len(valid_slots))):
+            estimator.set_slot(table, j, piece, piece >> 16)
     initial = list(table)
 
     beats = []

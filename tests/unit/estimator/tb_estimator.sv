@@ -132,6 +132,25 @@ module tb_estimator #(
     end
   end
 
+  // The prefetch takes its interlock check from a register, so the bench
+  // repeats it in the fetch cycle against the word that is actually read.
+  int          interlock_errors = 0;
+  logic [11:0] fetch_lead;
+
+  assign fetch_lead = dut.u_prefetch.position - dut.u_prefetch.final_count;
+
+  always @(posedge clk) begin
+    if (!rst && !dut.u_prefetch.clear && dut.u_prefetch.fetch
+        && !fetch_lead[11] && fetch_lead[10:9] != 2'b00) begin
+      interlock_errors++;
+      if (interlock_errors <= 10) begin
+        $display("INTERLOCK word %0d of symbol %0d fetched with %0d words final",
+                 dut.u_prefetch.position[8:0], dut.u_prefetch.position[11:9],
+                 dut.u_prefetch.final_count);
+      end
+    end
+  end
+
   // table port
   task automatic table_write(input int word, input logic [255:0] value);
     for (int i = 0; i < 8; i++) begin
@@ -291,8 +310,9 @@ module tb_estimator #(
       end
     end
 
-    $display("entries checked %0d, entry errors %0d, total errors %0d, fewest stored entries at a pop %0d",
-             beat, entry_errors, errors, fifo_low);
+    errors += interlock_errors;
+    $display("entries checked %0d, entry errors %0d, interlock errors %0d, total errors %0d, fewest stored entries at a pop %0d",
+             beat, entry_errors, interlock_errors, errors, fifo_low);
     if (errors != 0) begin
       $fatal(1, "FAIL %s", vectors);
     end
