@@ -1,5 +1,5 @@
 // NCP decoder
-// NCP cells are demapped into a seven-slot block store as they arrive. A serial
+// NCP cells are demapped into a two-bank block store as they arrive. A serial
 // layered min-sum decoder takes one block at a time: it loads the block's 96
 // channel LLRs into six column rings, runs two check rows a cycle through a
 // four-stage pipeline until an iteration passes every check or the iteration

@@ -1,13 +1,19 @@
 # NCP decoder unit testbench
 
-ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/ncp
-CASES := b8_noise b8_late b8_slow b2_mixed b5_flip b8_short b1 b0 b9 b8_low b8_low_noise b8_levels
-SEED  := 1
+# ROOT or RTL can point at the RTL of another checkout. The testbench, the
+# model and the cell models always come from this one.
+HERE     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKOUT := $(abspath $(HERE)/../../..)
+ROOT     := $(CHECKOUT)
+RTL      := $(ROOT)/rtl
+BUILD    := $(CHECKOUT)/build/ncp
+CASES    := b8_noise b8_late b8_slow b2_mixed b5_flip b8_short b1 b0 b9 b8_low b8_low_noise b8_levels \
+            b8_step b4_step b8_worst b3_worst b8_marks b5_marks
+SEED     := 1
 
-SOURCES := $(ROOT)/rtl/ncp_decoder.sv $(ROOT)/rtl/ncp_buffer.sv $(ROOT)/rtl/ncp_column.sv \
-           $(ROOT)/rtl/ncp_check.sv $(ROOT)/rtl/ncp_result.sv $(ROOT)/rtl/clock_gate.sv \
-           $(ROOT)/sim/kit_cells.sv tb_ncp_decoder.sv
+SOURCES := $(RTL)/ncp_decoder.sv $(RTL)/ncp_buffer.sv $(RTL)/ncp_column.sv $(RTL)/ncp_check.sv \
+           $(RTL)/ncp_result.sv $(RTL)/clock_gate.sv $(CHECKOUT)/sim/kit_cells.sv $(HERE)/tb_ncp_decoder.sv
+MODEL   := $(CHECKOUT)/model/ncp.py $(CHECKOUT)/model/pilot.py $(CHECKOUT)/model/common.py
 
 .PHONY: run bad clean
 
@@ -21,13 +27,16 @@ run: $(BUILD)/obj/Vtb_ncp_decoder $(CASES:%=$(BUILD)/case_%.txt)
 # The testbench must reject a case whose expected results carry one wrong bit
 bad: $(BUILD)/obj/Vtb_ncp_decoder
 	mkdir -p $(BUILD)
-	python3 gen_cases.py --case b8_noise --seed $(SEED) --corrupt --out $(BUILD)/bad_b8_noise.txt
+	python3 $(HERE)/gen_cases.py --case b8_noise --seed $(SEED) --corrupt --out $(BUILD)/bad_b8_noise.txt
 	$(BUILD)/obj/Vtb_ncp_decoder +case=$(BUILD)/bad_b8_noise.txt | tee $(BUILD)/run_bad.log
 	grep -q "^FAIL" $(BUILD)/run_bad.log
 
-$(BUILD)/case_%.txt: gen_cases.py $(ROOT)/model/ncp.py
+$(BUILD)/case_%.txt: $(HERE)/gen_cases.py $(MODEL) $(BUILD)/slow_noise.txt
+	python3 $(HERE)/gen_cases.py --case $* --seed $(SEED) --noise $(BUILD)/slow_noise.txt --out $@
+
+$(BUILD)/slow_noise.txt: $(HERE)/gen_cases.py $(MODEL)
 	mkdir -p $(BUILD)
-	python3 gen_cases.py --case $* --seed $(SEED) --out $@
+	python3 $(HERE)/gen_cases.py --write-noise --out $@
 
 $(BUILD)/obj/Vtb_ncp_decoder: $(SOURCES)
 	mkdir -p $(BUILD)
@@ -35,4 +44,4 @@ $(BUILD)/obj/Vtb_ncp_decoder: $(SOURCES)
 	  -Mdir $(BUILD)/obj $(SOURCES) > $(BUILD)/verilator.log 2>&1 || (tail -40 $(BUILD)/verilator.log; exit 1)
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/case_*.txt $(BUILD)/bad_*.txt $(BUILD)/run_*.log
+	rm -rf $(BUILD)/obj $(BUILD)/case_*.txt $(BUILD)/slow_noise.txt $(BUILD)/bad_*.txt $(BUILD)/run_*.log

@@ -61,14 +61,13 @@ module tb_ncp_decoder;
     int slot;
     int drop;
     int period;
-    int offset;
-    int spacing;
     int cells;
     int first_word;
   } symbol_t;
 
   symbol_t     symbols[$];
   logic [31:0] words[$];
+  int          cell_cycles[$];
   logic [5:0]  expected_llrs[$];
   logic [27:0] expected_beats[$];
   logic [44:0] expected_results[$];
@@ -86,7 +85,8 @@ module tb_ncp_decoder;
     int      c;
     int      d;
     int      e;
-    int      f;
+    int      fields;
+    int      wanted;
     symbol_t s;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -96,34 +96,46 @@ module tb_ncp_decoder;
     expected_errors = 0;
     while ($fscanf(file, "%s", kind) == 1) begin
       if (kind == "C") begin
-        void'($fscanf(file, "%d %d %d %d", blocks, iterations, ready_percent, seed));
+        fields = $fscanf(file, "%d %d %d %d", blocks, iterations, ready_percent, seed);
+        wanted = 4;
       end else if (kind == "Y") begin
-        void'($fscanf(file, "%d %d %d %d %d %d", a, b, c, d, e, f));
+        fields = $fscanf(file, "%d %d %d %d", a, b, c, d);
+        wanted = 4;
         s.slot = a;
         s.drop = b;
         s.period = c;
-        s.offset = d;
-        s.spacing = e;
-        s.cells = f;
+        s.cells = d;
         s.first_word = words.size();
         symbols.push_back(s);
       end else if (kind == "W") begin
-        void'($fscanf(file, "%h %d %d %d", a, b, c, d));
+        fields = $fscanf(file, "%h %d %d %d %d", a, b, c, d, e);
+        wanted = 5;
         words.push_back(a);
+        cell_cycles.push_back(e);
         if (d != 0) begin
           expected_llrs.push_back({c[2:0], b[2:0]});
         end
       end else if (kind == "X") begin
-        void'($fscanf(file, "%d %d", a, b));
+        fields = $fscanf(file, "%d %d", a, b);
+        wanted = 2;
       end else if (kind == "B") begin
-        void'($fscanf(file, "%h %d %d", a, b, c));
+        fields = $fscanf(file, "%h %d %d", a, b, c);
+        wanted = 3;
         expected_beats.push_back({a[23:0], b[1:0], c[0], 1'b1});
         if (b == 1 || b == 3) begin
           expected_errors++;
         end
       end else if (kind == "R") begin
-        void'($fscanf(file, "%d %d %h %d", a, b, c, d));
+        fields = $fscanf(file, "%d %d %h %d", a, b, c, d);
+        wanted = 4;
         expected_results.push_back({a[5:0], b[5:0], c[31:0], d[0]});
+      end else begin
+        fields = 0;
+        wanted = 1;
+      end
+      if (fields != wanted) begin
+        $display("FAIL unreadable %s line in %s", kind, path);
+        $finish;
       end
     end
     $fclose(file);
@@ -248,8 +260,7 @@ module tb_ncp_decoder;
       next_cell = 0;
       for (int t = 0; t < symbols[i].period; t++) begin
         logic cell_now;
-        cell_now = (next_cell < symbols[i].cells)
-                   && (t == symbols[i].offset + next_cell * symbols[i].spacing);
+        cell_now = (next_cell < symbols[i].cells) && (t == cell_cycles[symbols[i].first_word + next_cell]);
         ncp_cell_valid = cell_now;
         if (cell_now) begin
           ncp_cell_data = words[symbols[i].first_word + next_cell];
