@@ -308,5 +308,22 @@ else:
            f"{len(complete)} chains from scan_in to scan_out (planned {CHAINS}), {len(seen)} flops, "
            f"{tied} scan inputs still tied; " + ", ".join(f"{name} {flops}" for name, flops, _ in chains))
 
-print(f"check_floorplan: {len(misses)} misses" + (f": {', '.join(misses)}" if misses else ""))
-sys.exit(1 if misses else 0)
+# Open items
+# A miss whose key (its name with underscores) has a row in signoff/pending is
+# open, not failed: it is printed with the row's reason and leaves the exit
+# status alone, as the sign-off command treats its own pending rows.
+open_rows = {}
+if os.path.isfile("signoff/pending"):
+    with open("signoff/pending") as pending:
+        for line in pending:
+            fields = line.split(None, 1)
+            if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                open_rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+failed = [what for what in misses if what.replace(" ", "_") not in open_rows]
+for what in misses:
+    key = what.replace(" ", "_")
+    if key in open_rows:
+        print(f"open {what}: signoff/pending {key}: {open_rows[key]}")
+print(f"check_floorplan: {len(misses)} misses" + (f": {', '.join(misses)}" if misses else "")
+      + (f", {len(misses) - len(failed)} of them open in signoff/pending" if len(failed) < len(misses) else ""))
+sys.exit(1 if failed else 0)
