@@ -221,12 +221,12 @@ the RTL.
        on 4 of 4 clean symbols at ``csw`` 9, and status 3 with noise at
        ``csw`` 10.
      - high
-     - The specification states the received level range, 0.365 to 0.650 of
-       full scale (``csw`` 9 to 27), from the demapper's LLR arithmetic and
-       the 2048-QAM peak. The NCP demap scales each block's channel LLRs by
-       2^e, with e the leading zeros of its first cell's ``csw`` (at most 5),
-       which keeps the ratios that the min-sum decoder uses and leaves
-       ``csw`` 32 and up as before.
+     - The specification states the received level range, 0.365 to 0.583 of
+       full scale (``csw`` 9 to 22), from the demapper's LLR arithmetic and
+       the amplitude of the largest 2048-QAM point. The NCP demap scales
+       each block's channel LLRs by 2^e, with e the leading zeros of its
+       first cell's ``csw`` (at most 5), which keeps the ratios that the
+       min-sum decoder uses and leaves ``csw`` 32 and up as before.
      - NCP unit bench (``b8_low``, ``b8_low_noise``, ``b8_levels``); bench
        run at level 0.375 and 0.40 with noise
    * - D3

@@ -58,8 +58,10 @@ output with 10 fF.
 Every functional output of the ``clk`` domain is 0 from the fourth ``clk`` edge
 that samples ``rst_n`` low and stays 0 after the reset until its first
 transfer. ``cfg_ack``, ``cfg_rdata`` and ``cfg_error`` are 0 from the fourth
-``cfg_clk`` edge that samples ``cfg_rst_n`` low. Outside reset an address or data output keeps its
-last value between transfers and means something only with its valid.
+``cfg_clk`` edge that samples ``cfg_rst_n`` low. Outside reset every
+functional output other than ``dil_wr_valid``, ``dil_rd_req``, ``llr_valid``,
+``ncp_valid`` and ``cfg_ack`` keeps its last value between transfers and means
+something only with its valid.
 
 North edge
 ----------
@@ -495,11 +497,18 @@ the next request after it has seen ``cfg_ack`` low. A write, and any access answ
 returns ``cfg_rdata`` = 0. The slice serves one access at a time, and a write
 has taken effect before its ``cfg_ack`` rises.
 
-With no table command waiting, ``cfg_ack`` rises 6 or 7 ``cfg_clk`` cycles
-after ``cfg_req`` with ``clk`` at 1 ns and ``cfg_clk`` at 4 ns, and 5 or 6
-with ``cfg_clk`` at 10 ns (as measured in the unit testbench). A request waits
-while the bank still finishes an earlier access. A table command adds its SRAM
-access and any wait behind the readers of that SRAM.
+With ``clk`` at 1 ns, ``cfg_ack`` rises at the Nth ``cfg_clk`` edge that
+samples ``cfg_req`` high, counting the first such edge as the first. For any
+access other than a table command it is the 5th or 6th edge with ``cfg_clk``
+at 4 ns, and the 5th at 10 ns. At 4 ns it is the 6th when the edges of the two
+clocks are apart. It is the 5th when they nearly coincide and the ``cfg_clk``
+period varies within its uncertainty, because both synchronizers can then
+resolve a cycle early. A table command (a ``TABLE_CMD`` write that is not
+refused) adds its SRAM access and any wait behind the readers of that SRAM.
+With the SRAM free it is answered at the 6th to 8th edge at 4 ns, and at the
+5th (commit) or 6th (load) at 10 ns. A request also waits while the bank still
+finishes an earlier access. ``cfg_clk`` may stop while ``cfg_req`` and
+``cfg_ack`` are both low.
 
 ``cfg_error`` is set in these cases, and a refused access has no effect:
 
@@ -826,7 +835,11 @@ Registers
    * - ``PROFILE_EN`` write and the demapper taking a data symbol header in
        the same cycle
      - The demapper takes the old enables. The new ones apply from the next
-       header that it takes, and cells of earlier headers keep theirs.
+       header that it takes, and cells of earlier headers keep theirs. At the
+       ports, a data symbol's header is taken after it returns on
+       ``dil_rd_valid`` and before the symbol's first beat, so a write
+       answered in that window applies to that symbol or to the next, and
+       which is free. ``STATUS`` bits 7:4 show the sample in use.
      - ``demap_split``
    * - ``PROFILE_EN`` bit p cleared and a commit to profile p that follows
      - The commit is refused while ``STATUS`` bit 4 + p is 1. The bit falls

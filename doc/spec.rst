@@ -77,15 +77,20 @@ at the power of a unit cell, so the smoothed estimate of the subcarrier has
 \|S\| = 2^15 L, E = 2^30 L^2, and ``csw`` is 64 L^2 rounded to the nearest
 integer, at most 63.
 
-The slice accepts L from 0.365 to 0.650 (-8.8 to -3.7 dBFS) at every
-subcarrier in use, which is ``csw`` 9 to 27. This window of 5.0 dB must hold
+The slice accepts L from 0.365 to 0.583 (-8.8 to -4.7 dBFS) at every
+subcarrier in use, which is ``csw`` 9 to 22. This window of 4.1 dB must hold
 the tilt and ripple of the channel as well as the gain error of the FFT engine
 and the stages ahead of it.
 
-The high end keeps the largest point of every bit loading inside full scale
-when there is no noise. That point is 1.54 on the I axis of 2048-QAM
-(63 x 50 / 2048), so L must stay at or below 1 / 1.54 = 0.650. Profiles without
-2048-QAM can go up to 1 over their own largest axis value.
+The high end keeps every point of every bit loading inside full scale when
+there is no noise, at any channel phase. The channel rotates each cell, so at a
+phase other than 0, 90, 180 or 270 degrees one part of a point at the FFT port
+can reach up to the point's whole amplitude times L. The largest amplitude is
+that of the 2048-QAM corner (63 + 31j) x 50 / 2048 = 1.538 + 0.757j, which is
+1.714, so L must stay at or below 1 / 1.714 = 0.583. Above it, clean cells can
+clip at the port, and some of their LLRs can then come out zero or of the wrong
+sign. At L = 0.649 and 45 degrees, for example, cells of 256- to 4096-QAM clip.
+Profiles without 2048-QAM can go up to 1 over their own largest amplitude.
 
 The low end is the lowest level at which the demapper gives a nonzero LLR to
 every bit of every noise-free point. The weakest bit lies half a spacing from
@@ -109,14 +114,15 @@ each block by a power of two and decodes down to ``csw`` 1 (see `Demap`_).
      - -0.1 dBFS
      - 63
      - ``csw`` saturates above
-   * - 0.650
-     - -3.7 dBFS
-     - 27
-     - high end
    * - 0.62
      - -4.2 dBFS
      - 25
-     - default level of the transmitter model
+     - default level of the transmitter model, above the high end for a
+       rotated channel
+   * - 0.583
+     - -4.7 dBFS
+     - 22
+     - high end
    * - 0.365
      - -8.8 dBFS
      - 9
@@ -225,7 +231,7 @@ the counts.
 Reciprocal and channel-state weight
 -----------------------------------
 
-With E = S_re^2 + S_im^2 (unsigned, below 2^31), let z be the position of the
+With E = S_re^2 + S_im^2 (unsigned, at most 2^31), let z be the position of the
 leading one of E (z = 0 for E = 0 or 1). The 12-bit normalized value is
 e = E >> (z - 11) for z >= 11 and E << (11 - z) otherwise. Then:
 
@@ -335,6 +341,11 @@ never mix in a slot, and a codeword never spans symbols, so a drop never cuts a
 codeword. With the back end halted by ``llr_ready`` low, the ring absorbs a stall
 of S - D symbols (31 symbols of 8.192 us at D = 32 in 4K mode) before the
 first drop.
+
+At the ports, the decision is taken 15 cycles after the ``fft_sop`` of r is at
+the port. A data symbol counts as read out from the fourth cycle after its last
+position returns on ``dil_rd_valid``, and a dropped one from the third cycle
+after the data symbol before it counts.
 
 Codewords and LLRs
 ==================

@@ -385,9 +385,9 @@ Registers without reset
    * - time-averaging word buffer
      - a word is loaded before its first update
    * - prefetch word buffers, table-port word register
-     - a buffer is loaded before its slots are written into the window; the
-       table-port word register reads as unknown until the first piece write
-       or load
+     - a buffer is loaded before its slots are written into the window, and
+       the table-port word register is cleared through its gates during a
+       core reset
 
 Every other register is reset by ``rst``, and the smoothing path is also held
 in reset outside ``RUN``.
@@ -464,3 +464,13 @@ requests (70 unless set).
      - 4K, 4
      - subcarriers 0 to 3, 256 in the middle and the top 8, so the count
        below the top passes 256 and no slot is late
+   * - ``spread_4k``, ``spread_8k``
+     - 4K, 2 and 8K, 1
+     - 12 valid slots, one in each twelfth of the band, every other one in
+       the first estimate word of its mark word, continual pilots
+   * - ``fewslots_4k``, ``fewslots_8k``
+     - 4K, 0 and 8K, 3
+     - the same with 6 valid slots
+   * - ``rare1_4k`` to ``rare8_8k``
+     - 4K and 8K, seed mod 4
+     - each slot valid with probability 0.5% (seeds 1 to 8), continual pilots

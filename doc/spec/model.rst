@@ -196,10 +196,11 @@ saturated.
      - ``fft_sync`` per received symbol, by default on every 128th symbol
        from symbol 0
 
-The default level of 0.62 keeps the largest point of every constellation
-(1.54 on the I axis of 2048-QAM) below full scale at \|H\| = 1, and lies
-inside the received level range of the specification (section "Received
-level"). Cases at the low end of that range set the level (``level``) and
+The default level of 0.62 lies above the high end of the received level range
+of the specification (section "Received level") for a rotated channel. At
+\|H\| = 1 it keeps every point of every constellation inside full scale only
+while the channel phase stays within 6 degrees of 0, 90, 180 or 270 degrees.
+Cases at the low end of that range set the level (``level``) and
 pass the same value to ``estimate_words``, so that the first symbols run on
 estimates at that level too.
 

@@ -173,7 +173,7 @@ later cell with a larger weight than the first one clamps at a smaller
 \|X\|, as every cell does at csw 63.
 
 A block whose first cell has csw 32 or more gets e_j = 0 and the plain
-weights. Over the received level range (csw 9 to 27) a clean first cell reads
+weights. Over the received level range (csw 9 to 22) a clean first cell reads
 1 to 3. Below the range the decoder still gets a usable block down to a first
 cell of csw 1 (L = 0.088), although the weights of its cells then differ in
 steps of a factor of two. A cell with csw 0 gives zero LLRs. A block whose

@@ -120,7 +120,7 @@ Open:
 - Bench: the demapper's split-stage idle flag and two mutants in the D6 logic
   survive. The top-level band-edge case passes on the old RTL too, so only
   the estimator's unit bench shows that fault. The received level range is
-  5 dB wide (0.365 to 0.650 of full scale), set by the data demapper.
+  4.1 dB wide (0.365 to 0.583 of full scale), set by the data demapper.
 - Views: the timing models read up to 40 ps better than flat timing on input
   checks (no OCV inside a model), which doc/integration.rst bounds.
 - CI runs `make test` and `make ci-flow` side by side. A dry run of
