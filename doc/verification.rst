@@ -90,13 +90,14 @@ one write and one read a cycle, and returns reads in order after a latency that
 is fixed per run or drawn from 2 to 8 cycles per read.
 
 Every run starts with both resets and then plays its cases. A case starts with
-a core reset, writes the configuration, loads the tables through the word
-registers, sets ``CTRL.run``, waits 300 cycles and sends its symbols. It ends
-when every expected beat has passed, and 500 cycles later the bench clears
-``CTRL.run``, polls ``STATUS.drained`` and checks ``SKIPPED_CODEWORDS``,
-``NCP_ERROR_COUNT``, ``OVERRUN_COUNT`` and the sticky bits, which it then
-clears. Loading a table costs about 33 ns per register access, so the bench
-writes only the pieces of a word register that differ from what it last wrote.
+a core reset unless its run says otherwise, writes the configuration, loads the
+tables through the word registers, sets ``CTRL.run``, waits 300 cycles and
+sends its symbols. It ends when every expected beat has passed, and 500
+cycles later the bench clears ``CTRL.run``, polls ``STATUS.drained`` and
+checks ``SKIPPED_CODEWORDS``, ``NCP_ERROR_COUNT``, ``OVERRUN_COUNT`` and the
+sticky bits, which it then clears. Loading a table costs about 33 ns per
+register access, so the bench writes only the pieces of a word register that
+differ from what it last wrote.
 
 Checks made in every run:
 
@@ -105,6 +106,13 @@ Checks made in every run:
   one of the case's streams (as loaded, with the alternate enables, with the
   renewed words), taken in that order and never back;
 * ``llr_valid`` held, and the beat unchanged, until ``llr_ready`` takes it;
+* outside a core reset, ``dil_wr_addr`` and ``dil_wr_data`` change only at an
+  edge with ``dil_wr_valid``, ``dil_rd_addr`` only with ``dil_rd_req``, the
+  other ``llr_*`` outputs only with ``llr_valid`` and the other ``ncp_*``
+  outputs only with ``ncp_valid``, and outside a register-port reset
+  ``cfg_rdata`` and ``cfg_error`` change only at the edge at which ``cfg_ack``
+  rises (``scan_out`` is not checked, because in a netlist it follows the last
+  flop of each chain);
 * ``cfg_ack`` rises only while ``cfg_req`` is high and falls only after
   ``cfg_req`` has fallen, and is low during a register-port reset;
 * ``llr_valid``, ``ncp_valid``, ``dil_wr_valid`` and ``dil_rd_req`` are low
@@ -167,7 +175,14 @@ Runs
        coefficients that sum to four times
        unity (8192), so the smoothed estimates saturate at -32768 and 32767 in
        both parts before the equalizer. The generator checks that a slot
-       reaches -32768 in both parts.
+       reaches -32768 in both parts. Between the two cases, once the slice
+       is drained with the last three data symbols of ``loadings`` still
+       incomplete, ``TI_DEPTH`` is written to 1. For 2,000 cycles after that
+       no read may be requested and no beat offered, four reads of
+       ``STATUS`` must find the slice drained, and an ``FI_KEY`` write must
+       then be accepted. The second case follows without a core reset, at
+       depth 1, so its first symbol must clear the ring of the earlier run,
+       and the counters are checked from the values that ``loadings`` left.
      -
    * - ``+test=ncp``
      - A run with every subcarrier excluded (each symbol gives status 2 and no
@@ -297,6 +312,119 @@ Runs
        the top 32 subcarriers. Every symbol has too few cells for its two NCP
        blocks (status 2), and the estimate table is compared after the run.
      - R9, D3
+
+Estimator unit bench
+====================
+
+The estimator unit bench (specification, Estimator, Unit test) drives the
+estimator's inputs from vectors of the model and compares every FIFO entry at
+its pop and the whole table at the end. It also repeats the prefetch's
+interlock check in the cycle of every fetch, on the word that is read. The
+prefetch decides on a copy of that check registered one cycle earlier, so the
+bench reports an ``INTERLOCK`` line for a fetch whose copy was taken at another
+position, even where the early read happens to give the same estimate.
+``run.sh`` builds the RTL in ``rtl/`` unless ``RTL`` names another folder, and
+``WORK`` sets the build folder.
+
+The scenarios below hold so few valid slots that the prefetch can run a whole
+symbol ahead of the input, and its reads of the next symbol then wait for the
+interlock. The case to watch is a fetch right after a mark-word pop, because a
+pop changes the position without an advance. In 8K mode every valid slot holds
+one continual pilot and one data subcarrier, and in 4K mode every other valid
+slot is a continual pilot. Every valid slot starts with its own table value,
+and three symbols arrive at the full rate. Each scenario runs at TAPS = 8 and
+16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Mode, alpha
+     - Marks
+   * - ``spread_4k``, ``spread_8k``
+     - 4K, 2 and 8K, 1
+     - 12 valid slots, one in each twelfth of the band, every other one in the
+       first estimate word of its mark word
+   * - ``fewslots_4k``, ``fewslots_8k``
+     - 4K, 0 and 8K, 3
+     - the same with 6 valid slots
+   * - ``rare1_4k`` to ``rare8_8k``
+     - 4K and 8K, 0 to 3
+     - every slot valid with a probability of 0.5% (13 to 29 valid slots), one
+       seed per scenario
+
+With more valid slots per symbol than the window-space limit of about 24 - C
+entries, the prefetch cannot run a whole symbol ahead. Random marks of 0.5%
+are close to that bound, so only some of the ``rare`` scenarios reach the
+case. On the RTL of 52b6eac, where a fetch could follow a pop directly, the
+``spread`` and ``fewslots`` scenarios fail at both filter lengths with wrong
+FIFO entries from symbol 1 on. Of the ``rare`` scenarios,
+seven fail at TAPS = 8 (``rare2_8k``, ``rare3_8k``, ``rare4_8k``,
+``rare5_4k`` to ``rare8_4k``) and three at TAPS = 16 (``rare2_8k``,
+``rare5_4k``, ``rare7_4k``). ``rare5_4k`` and ``rare7_4k`` fail on the
+interlock check alone, because the slot that was read early had no pilot.
+
+NCP unit bench
+==============
+
+The NCP unit bench (specification, NCP decoder, Verification) drives the
+inputs of ``ncp_decoder`` from case files that ``tests/unit/ncp/gen_cases.py``
+writes with the model, and ``make -C tests/unit/ncp run`` builds and runs all
+of them. Every cell word in a case file carries the cycle at which it arrives
+in its symbol of 8,192 cycles. ``RTL`` (or ``ROOT``) selects the RTL folder and
+``BUILD`` the build folder. The testbench, the model and the cell models always
+come from the checkout that holds the Makefile.
+
+The cases below load the block store across symbol ends, all at 31
+iterations. Mark-like timing places a cell on every subcarrier of a 4K symbol
+that is neither excluded nor the scattered pilot, two cycles per subcarrier,
+with the pilot phase stepping by one each symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 44 28
+
+   * - Case
+     - Blocks
+     - Cell timing
+     - Noise
+   * - ``b8_step``, ``b4_step``
+     - 8, 4
+     - Marks with subcarriers 48 to 3,500 excluded, at pilot phases 44 to 50.
+       Up to phase 47 block 0 is complete about 7,000 cycles into the symbol,
+       and from phase 48 on about 100 cycles in.
+     - every block of the first six symbols needs 6 or more iterations
+       (``b8_step``) or 31 (``b4_step``)
+   * - ``b8_worst``, ``b3_worst``
+     - 8, 3
+     - One symbol with all its cells at the end, then two with all their cells
+       at the start, two cycles apart, twice over.
+     - every converging block needs 31 iterations, and two of the six
+       symbols end with a block that does not converge
+   * - ``b8_marks``, ``b5_marks``
+     - 8, 5
+     - 40 symbols on random marks, with one to four excluded runs of 1 to 8 or
+       100 to 3,600 subcarriers and a random pilot phase, new every one to
+       eight symbols.
+     - chosen per symbol from noise of 3 dB, blocks that need 6 or more
+       iterations and blocks that need 31 (``b5_marks`` also has wrong CRCs)
+
+Blocks that need 31 iterations are rare in noise. The generator therefore
+searches once for five noise draws at 1.5 dB that need 29 iterations or more,
+keeps each draw as offsets along the signs of the code bits, and gives every
+such block the slowest draw that still decodes its payload. The search takes
+about 20 s, a quarter of the bench's run time.
+
+In the step cases the decoder has not yet loaded the last block of a symbol
+when the first cell of the next one arrives. The generator estimates this from
+the block timing of the specification and stops if fewer than three symbols of
+a step case do so. The worst cases check that a symbol is decoded before the
+cells of the symbol after next arrive, through the RTL's store assertion and
+the testbench's limit of one symbol period on each header's latency. In
+their run the largest header latency was 5,512 cycles at eight blocks and 2,134 at three, against the
+specification's bounds of 5,530 and 2,155 and the symbol period of 8,192.
+``b8_marks`` also has symbols whose decoding runs into the next symbol
+(largest header latency 3,187 cycles).
 
 Mutants
 =======

@@ -386,6 +386,53 @@ module demod_tb;
     llr_held_beat <= beat;
   end
 
+  // outputs held between transfers
+  function automatic void check_held(string port, logic [71:0] value, logic [71:0] last, logic transfer,
+                                     string qualifier);
+    if (!transfer && value != last) begin
+      fail($sformatf("%s changed from 0x%0h to 0x%0h %s", port, last, value, qualifier));
+    end
+  endfunction
+
+  logic [17:0] wr_addr_seen;
+  logic [31:0] wr_data_seen;
+  logic [17:0] rd_addr_seen;
+  logic [71:0] llr_data_seen;
+  logic [3:0]  llr_count_seen;
+  logic        llr_first_seen;
+  logic        llr_last_seen;
+  logic [1:0]  llr_profile_seen;
+  logic [23:0] ncp_data_seen;
+  logic [1:0]  ncp_status_seen;
+  logic        ncp_last_seen;
+
+  always @(posedge clk) begin
+    if (core_judged && !core_settling) begin
+      check_held("dil_wr_addr", 72'(dil_wr_addr), 72'(wr_addr_seen), dil_wr_valid, "while dil_wr_valid was low");
+      check_held("dil_wr_data", 72'(dil_wr_data), 72'(wr_data_seen), dil_wr_valid, "while dil_wr_valid was low");
+      check_held("dil_rd_addr", 72'(dil_rd_addr), 72'(rd_addr_seen), dil_rd_req, "while dil_rd_req was low");
+      check_held("llr_data", llr_data, llr_data_seen, llr_valid, "while llr_valid was low");
+      check_held("llr_count", 72'(llr_count), 72'(llr_count_seen), llr_valid, "while llr_valid was low");
+      check_held("llr_first", 72'(llr_first), 72'(llr_first_seen), llr_valid, "while llr_valid was low");
+      check_held("llr_last", 72'(llr_last), 72'(llr_last_seen), llr_valid, "while llr_valid was low");
+      check_held("llr_profile", 72'(llr_profile), 72'(llr_profile_seen), llr_valid, "while llr_valid was low");
+      check_held("ncp_data", 72'(ncp_data), 72'(ncp_data_seen), ncp_valid, "while ncp_valid was low");
+      check_held("ncp_status", 72'(ncp_status), 72'(ncp_status_seen), ncp_valid, "while ncp_valid was low");
+      check_held("ncp_last", 72'(ncp_last), 72'(ncp_last_seen), ncp_valid, "while ncp_valid was low");
+    end
+    wr_addr_seen <= dil_wr_addr;
+    wr_data_seen <= dil_wr_data;
+    rd_addr_seen <= dil_rd_addr;
+    llr_data_seen <= llr_data;
+    llr_count_seen <= llr_count;
+    llr_first_seen <= llr_first;
+    llr_last_seen <= llr_last;
+    llr_profile_seen <= llr_profile;
+    ncp_data_seen <= ncp_data;
+    ncp_status_seen <= ncp_status;
+    ncp_last_seen <= ncp_last;
+  end
+
   // LLR stream checker
   // Each data symbol must match one of up to three expected streams: the case
   // as loaded, the alternate profile enables and the renewed profile words. A
@@ -697,6 +744,21 @@ module demod_tb;
     cfg_req_seen <= cfg_req;
   end
 
+  // answer held between rises of cfg_ack
+  logic [31:0] cfg_rdata_seen;
+  logic        cfg_error_seen;
+
+  always @(posedge cfg_clk) begin
+    logic answer;
+    if (cfg_judged && cfg_rst_n && !cfg_in_reset) begin
+      answer = cfg_ack && !cfg_ack_seen;
+      check_held("cfg_rdata", 72'(cfg_rdata), 72'(cfg_rdata_seen), answer, "outside a rise of cfg_ack");
+      check_held("cfg_error", 72'(cfg_error), 72'(cfg_error_seen), answer, "outside a rise of cfg_ack");
+    end
+    cfg_rdata_seen <= cfg_rdata;
+    cfg_error_seen <= cfg_error;
+  end
+
   // The port is sampled on falling edges, half a cycle after cfg_ack moves, so
   // that the request can fall, and the next one rise, on the edge that sees it.
   realtime port_free_time = -1.0;
@@ -835,9 +897,18 @@ module demod_tb;
   endtask
 
   // resets
+  // A case that follows another without a core reset starts from the counts
+  // that the earlier case left.
+  int skipped_before = 0;
+  int ncp_errors_before = 0;
+  int overruns_before = 0;
+
   task automatic reset_core(int cycles);
     @(negedge clk);
     forget_word_registers();
+    skipped_before = 0;
+    ncp_errors_before = 0;
+    overruns_before = 0;
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
@@ -923,22 +994,39 @@ module demod_tb;
   endtask
 
   // Counters and sticky bits after a halt; the sticky bits are then cleared.
+  task automatic keep_counts();
+    logic [31:0] value;
+    reg_read(RegSkippedCodewords, value);
+    skipped_before = int'(value);
+    reg_read(RegNcpErrorCount, value);
+    ncp_errors_before = int'(value);
+    reg_read(RegOverrunCount, value);
+    overruns_before = int'(value);
+  endtask
+
   task automatic check_counters(string what, int overruns);
     logic [31:0] expected_status;
-    reg_expect(RegSkippedCodewords, 32'hFFFF_FFFF, expected_skipped, {what, ", SKIPPED_CODEWORDS"});
-    reg_expect(RegNcpErrorCount, 32'hFFFF_FFFF, expected_ncp_errors, {what, ", NCP_ERROR_COUNT"});
-    reg_expect(RegOverrunCount, 32'hFFFF_FFFF, overruns, {what, ", OVERRUN_COUNT"});
+    reg_expect(RegSkippedCodewords, 32'hFFFF_FFFF, skipped_before + expected_skipped,
+               {what, ", SKIPPED_CODEWORDS"});
+    reg_expect(RegNcpErrorCount, 32'hFFFF_FFFF, ncp_errors_before + expected_ncp_errors,
+               {what, ", NCP_ERROR_COUNT"});
+    reg_expect(RegOverrunCount, 32'hFFFF_FFFF, overruns_before + overruns, {what, ", OVERRUN_COUNT"});
     expected_status = {28'h0, expected_ncp_errors != 0, overruns != 0, 2'b10};
     reg_expect(RegStatus, 32'h0000_000F, expected_status, {what, ", STATUS"});
     reg_write(RegStatus, 32'h0000_000C);
     reg_expect(RegStatus, 32'h0000_000F, 32'h2, {what, ", STATUS after clearing"});
   endtask
 
-  // One case from a core reset to its halt, every output checked.
-  task automatic play_case(string name, int latency_low, int latency_high, bit tables = 1'b1);
+  // One case from a core reset, or from the halt of the case before, to its
+  // halt, every output checked.
+  task automatic play_case(string name, int latency_low, int latency_high, bit tables = 1'b1, bit reset = 1'b1);
     load_case(name);
-    reset_core(6);
-    settle_core();
+    if (reset) begin
+      reset_core(6);
+      settle_core();
+    end else begin
+      keep_counts();
+    end
     memory.set_latency(latency_low, latency_high);
     configure(tables);
     arm_llr(1'b0);
@@ -989,9 +1077,39 @@ module demod_tb;
     end
   endtask
 
-  task automatic test_plain(string name, int latency_low, int latency_high);
-    play_case(name, latency_low, latency_high);
+  task automatic test_plain(string name, int latency_low, int latency_high, bit reset = 1'b1);
+    play_case(name, latency_low, latency_high, 1'b1, reset);
     check_estimates_after({name, ", estimate table after the run"});
+  endtask
+
+  // The last D - 1 data symbols of a run stay incomplete in the ring after the
+  // halt, and a lower TI_DEPTH written then must not make them readable. Only
+  // the next run's first symbol clears them.
+  localparam int TailWatchCycles = 2000;
+
+  bit tail_watch = 1'b0;
+
+  always @(posedge clk) begin
+    if (tail_watch && dil_rd_req) begin
+      fail($sformatf("read of 0x%05x after TI_DEPTH was lowered while halted", dil_rd_addr));
+    end
+    if (tail_watch && llr_valid) fail("llr_valid after TI_DEPTH was lowered while halted");
+  end
+
+  task automatic lower_depth_after_halt(string what);
+    logic [31:0] value;
+    logic error;
+    if (interleaver_depth < 2) fail({what, ": the case leaves no incomplete data symbol"});
+    tail_watch = 1'b1;
+    reg_write(RegTiDepth, 32'd1);
+    for (int i = 0; i < 4; i++) begin
+      repeat (TailWatchCycles / 4) @(negedge clk);
+      reg_expect(RegStatus, 32'h0000_0003, 32'h2, {what, ", STATUS after TI_DEPTH was lowered"});
+    end
+    cfg_access(1'b1, RegFiKey, 32'h0, value, error);
+    if (error) fail({what, ": FI_KEY write refused after TI_DEPTH was lowered"});
+    tail_watch = 1'b0;
+    $display("%s: no read and no beat for %0d cycles after TI_DEPTH was lowered to 1", what, TailWatchCycles);
   endtask
 
   task automatic test_ncp();
@@ -1756,7 +1874,8 @@ module demod_tb;
       "loadings": begin
         gaps_on = 1'b1;
         test_plain("loadings", 5, 5);
-        test_plain("saturation", 3, 3);
+        lower_depth_after_halt("loadings");
+        test_plain("saturation", 3, 3, 1'b0);
       end
       "ncp": test_ncp();
       "stalls": begin
