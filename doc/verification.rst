@@ -154,7 +154,7 @@ Runs
        and fails below 500.
      - R13
    * - ``+test=workload_ncp``
-     - Nine full-band 4K symbols with eight NCP blocks (seven entries per
+     - Nine full-band 4K symbols with eight NCP blocks (up to seven entries per
        symbol) and gaps, ``llr_ready`` high, read latency 8. The LLR output
        must follow the input: the time between the last LLRs of data symbols 1
        and 7 may exceed the time between the ends of the received symbols that
@@ -192,12 +192,20 @@ Runs
        four symbols of eight NCP blocks at up to 31 iterations with noise on
        the NCP cells (0.44 of the cell amplitude per part), where most blocks
        need several iterations to correct hard-decision errors and symbol 1
-       does not converge (status 3). Last, two symbols decoded with an
-       iteration limit of 1 in which every imaginary part that carries a 1 is
-       equalized to 128c + 63, one below the rounding point of rhu(X, 7),
-       with a channel LLR of -1 at its block's scaling. Each of their blocks converges in its first
-       iteration only if that rounding is exact. Then two cases of four blocks
-       near the low end of the received level range (0.365 of full scale,
+       does not converge (status 3). Then four symbols of eight blocks
+       decoded with an iteration limit of 1, in which every imaginary part
+       that carries a 1 is equalized to 128c + 63, one below the rounding
+       point of rhu(X, 7), with a channel LLR of -1 at its block's scaling.
+       Each of their blocks converges in its first iteration only if that
+       rounding is exact and every hard decision is right. Each symbol has
+       seven entries at odd starts that change from symbol to symbol, so every
+       store chain of both banks is written twice with new cells. A chain that
+       is not written holds the I parts that passed its input while its slot
+       was last read. Those are the I parts of the next block's first cells,
+       which the odd starts keep from being all zero, so the block fails. For
+       slot 7 it is the last cell of the CRC block, and the generator checks
+       that this cell carries a 1 in symbols 0 and 1. Then two cases of four
+       blocks near the low end of the received level range (0.365 of full scale,
        ``csw`` 9), with the weakest subcarrier in use at 0.375 and no noise,
        and at 0.40 with noise of 0.3 of the cell amplitude per part on the NCP
        cells. Every block must decode (status 0).
@@ -432,10 +440,11 @@ Mutants
 The mutant check of the sign-off run draws 30 mutants over all modules and 20
 in control logic. In the ninth pass's whole sign-off run it left five
 survivors. Two of them now fail a run, and the other three are explained
-below. With the present bench on the RTL of be5a785, a sign-off run of the
-function checks alone (design, bench, coverage and mutants) caught 29 of 30 and
-18 of 20, with mutants 9, 105 and 110 left, and its runs reached 99.3% of the
-lines and 98.1% of the branches.
+below. On the RTL of be5a785, a sign-off run of the function checks alone
+(design, bench, coverage and mutants) caught 29 of 30 and 18 of 20, with
+mutants 9, 105 and 110 left, and its runs reached 99.3% of the lines and 98.1%
+of the branches. With the present bench on the RTL of a208514, the mutant check
+catches 29 of 30 and 19 of 20, with mutants 9 and 107 left.
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +479,15 @@ lines and 98.1% of the branches.
        register that is already zero, and the sum's valid stays low because
        the operand phase is 0.
      - no test possible
+   * - ``rtl/ncp_buffer.sv``: the write enable of one store chain (bank 1,
+       slot 5, chain 0) stuck at 0
+     - Block 5 of odd symbols is decoded with eight stale cells in base
+       column 0. The 8 or 31 iterations of ``workload_ncp`` and
+       ``ncp_marginal`` correct such cells, or they already hold the right
+       hard decisions, so only a case at one iteration shows them. With the
+       write enable of any one of the 96 chains forced low in a copy of the
+       RTL, ``+test=ncp`` fails.
+     - fails ``+test=ncp`` (status 3 in symbol 1 of ``ncp_ties``)
    * - ``rtl/dil_write.sv``: bit 4 of the received-symbol count inverted
      - The hold path reads the inverted bit too, so the bit toggles in every
        cycle without an arriving symbol and the count is right on one parity

@@ -510,9 +510,19 @@ def ncp_ties():
     # One iteration only, and every imaginary part that carries a 1 sits one
     # below the rounding point of rhu(X, 7) with a channel LLR of -1 at its
     # block's scaling. The block converges only if that rounding is exact.
-    config = make_config(ti_depth=1, fi_key=0x0B7, profile_en=0x1, ncp_blocks=2, ncp_iterations=1)
-    prof_words = narrow_profiles(False, 2200, 2584, [6, 0, 0, 0])
-    symbols, info = transmit.make_case(config, prof_words, 2, 58, channel='smooth', snr_db=None)
+    # With one iteration a block also converges only if every hard decision is
+    # right, so four symbols of eight blocks with seven new entries each show a
+    # store chain of either bank that is not written. Such a chain holds the I
+    # parts that passed its input while its slot was last read, those of the
+    # first cells of the next block. We make every start odd, so that they are
+    # never all zero.
+    config = make_config(ti_depth=1, fi_key=0x0B7, profile_en=0x1, ncp_blocks=8, ncp_iterations=1)
+    prof_words = narrow_profiles(False, 2200, 2968, [6, 0, 0, 0])
+
+    def plan(s, cells, rng):
+        return [(2 * int(half) + 1, 0) for half in sorted(rng.choice((cells - 1) // 2, size=7, replace=False))]
+
+    symbols, info = transmit.make_case(config, prof_words, 4, 58, channel='smooth', snr_db=None, plan=plan)
     est_words = transmit.estimate_words(info['channel'][0], False)
     excluded = [code == common.CODE_EXCLUDED for code in common.profile_codes(prof_words, 0, 4096)]
     smoothed = estimator.smooth(est_words, excluded, config['tap_coef'], False)
@@ -529,18 +539,33 @@ def ncp_ties():
             y_re = symbols[r]['re'][k]
             y_im = symbols[r]['im'][k]
 
-            def x_im(value):
-                return common.cell_fields(equalizer.equalize(y_re, value, *entry))[1]
+            def x_im(distance, im_offset=0):
+                moved_re = int(round(y_re - distance * entry[1]))
+                moved_im = int(round(y_im + distance * entry[0])) + im_offset
+                return common.cell_fields(equalizer.equalize(moved_re, moved_im, *entry))[1]
 
-            # The imaginary output is close to linear in the imaginary input.
-            slope = (x_im(y_im + 2000) - x_im(y_im - 2000)) / 4000
-            guess = int(round(y_im + (target - x_im(y_im)) / slope))
-            found = [v for v in range(guess - 200, guess + 201) if x_im(v) == target]
+            # We move the sample along j x S, which leaves the real output where
+            # it is, so the real part keeps its hard decision. The equalizer is
+            # close to linear, and a search of the imaginary input then finds
+            # the exact value.
+            slope = (x_im(0.1) - x_im(-0.1)) / 0.2
+            distance = (target - x_im(0)) / slope
+            found = [v for v in range(-200, 201) if x_im(distance, v) == target]
             assert found, 'no sample reaches the tie value'
-            symbols[r]['im'][k] = min(found, key=lambda v: abs(v - guess))
+            moved_re = int(round(y_re - distance * entry[1]))
+            moved_im = int(round(y_im + distance * entry[0])) + min(found, key=abs)
+            assert max(abs(moved_re), abs(moved_im)) < 32768, 'tie sample out of range'
+            symbols[r]['re'][k] = moved_re
+            symbols[r]['im'][k] = moved_im
     result = write_case('ncp_ties', config, prof_words, est_words, symbols)
-    statuses = [beats[0][1] for beats in result['ncp_beats']]
-    assert statuses == [0, 0], statuses
+    for r, beats in enumerate(result['ncp_beats']):
+        assert [(data, status) for data, status, _ in beats] == [(ncp.entry_payload(e), 0) for e in info['ncp'][r]]
+
+    # A chain of slot 7 that is not written holds the last cell of the CRC
+    # block instead, so that cell must carry a 1 in the first symbol of each bank.
+    for r in range(2):
+        bits = ncp.encode_block(ncp.symbol_payloads(info['ncp'][r], config['ncp_blocks'])[-1])
+        assert bits[94] or bits[95], 'last cell of the CRC block of symbol %d carries two zeros' % r
 
 
 def ncp_low_level(name, weakest, sigma, seed):
