@@ -21,35 +21,18 @@ register port west).
 
 ## Targets and results
 
-Status at `102cbbe`. The table below still gives the ninth pass's figures
-(run record "Ninth pass: scan chains by leaf group, routed and signed off",
-SIGNOFF PASS on `ef3aaaa`'s RTL). Since then the RTL, the constraints and the
-bench have changed (design review, third review, D1 to D8), so that pass no
-longer signs off the head. The tenth pass (run record "Tenth pass: closure
-from an empty build folder") is the closure run of those changes and is not
-yet signed off. Every timing figure rests on the SRAM's typical-only model and
-is an estimate.
-
-- `make signoff FLOW_THREADS=12 SIGNOFF_CORES=12` on a clean clone of
-  `be5a785` with an empty build folder ran every stage (4 h 24 min): detailed
-  route ended with no violation after pass 7, the three ECO rounds took setup
-  at SS from -58.4 ps (routed) to +7.7 ps, and the own checks passed (port
-  registers -34.3 ps at SS and -32.1 ps at FF from the mean, scan shift of
-  all 16 chains, four-state run, floorplan, cells with 12.4% SLVT, and every
-  view check with its self-test).
-- Its sign-off run failed bench, coverage and mutants (the clone's vectors
-  came from the old NCP model) and crossings (shift mode, now with `scan_en`
-  free, traces the `rst_n` reset crossing, which had an entry for the
-  functional mode only; `e1b0972` adds one).
-- A second whole sign-off run on the same database from a clone of
-  `e1b0972` is void: the clone's RTL was moved to `102cbbe` while it ran, so
-  its `rtl` check compared the netlist with RTL that was never laid out and
-  failed, and its mutant draw mixed both. Its other 27 checks passed
-  (setup +7.7 ps, hold +8.5 ps, 89,869 synthesized cells, 15,468 um2, 54.5
-  mW), but nothing of it is recorded, and `runs/signoff.csv` still holds the
-  ninth pass.
-- `102cbbe` adds the register-rule fixes D6 and D7, which no layout carries
-  yet.
+Status at `24fdeab`: not signed off. The table below still gives the ninth
+pass's figures (run record "Ninth pass: scan chains by leaf group, routed
+and signed off", SIGNOFF PASS on `ef3aaaa`'s RTL), which no longer describe
+the head. Since then the RTL has changed twice: the register-rule fixes D6
+and D7, and four faults at the ports (the write port's address and data now
+hold between writes, the ring's readiness uses the depth taken at the run's
+first symbol, the NCP block store has two banks of eight slots, and the
+estimator's prefetch waits one cycle after a mark-word pop). The eleventh
+pass (run record "Eleventh pass: the four port faults, from an empty build
+folder") lays out `addc2e1`, whose flow inputs equal the head's except for a
+comment in `ncp_decoder.sv`. Every timing figure rests on the SRAM's
+typical-only model and is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -106,16 +89,17 @@ run too, with the tree order and 102,030 placed cells.
 
 Open:
 
-- Not signed off at the head: the sign-off run of the tenth pass's database
-  on `e1b0972` (whose flow inputs equal `be5a785`'s, so every stage stamp
-  matches) has to be repeated, and `102cbbe`'s RTL needs its own run from an
-  empty build folder.
-- Size: the specification estimates about 50,000 placed cells. The tenth
-  pass placed 98,942 cells after the tree stage's repairs. The cause is in
-  run record "First synthesis and the filter length": the estimator alone
-  came to 41,000 cells at 12 taps and the NCP block store to about 2,000
-  flops. The size check holds the synthesized netlist to 1.5 times the
-  planned 100,000 cells and passes with 89,869.
+- Not signed off at the head: the eleventh pass on `addc2e1` has to finish
+  and pass the whole sign-off run.
+- Starting utilization: 54.11% on the frozen outline, against 52% within 1
+  point, since the NCP store's second bank (2,592 flops) came after RTL
+  freeze (`signoff/pending`, shown as open by `check_floorplan.py`).
+- Size: the specification estimates about 50,000 placed cells. The eleventh
+  pass placed 102,526 cells after the tree stage's repairs, above the planned
+  100,000. The cause is in run record "First synthesis and the filter
+  length" (the estimator alone came to 41,000 cells at 12 taps), and the NCP
+  block store now holds 4,608 flops. The size check holds the synthesized
+  netlist to 1.5 times the planned 100,000 cells.
 - Margins: hold +8.5 ps, port registers within 34.3 ps of the mean.
 - Bench: the demapper's split-stage idle flag and two mutants in the D6 logic
   survive. The top-level band-edge case passes on the old RTL too, so only
