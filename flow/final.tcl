@@ -1,6 +1,6 @@
 # Filler, supplies, timing on the extracted wires and the views of the routed block
 source flow/load.tcl
-load_stage $flow_dir/7_eco3_clean.odb 0
+load_stage $flow_dir/$::env(FINAL_IN).odb 0
 set reports $flow_dir/reports
 
 # Filler and decaps

@@ -7,9 +7,11 @@
 # a pad cell ahead of its gate's clock pin (pad_entry of
 # flow/clock_spine.tcl), by the shortfall plus the margin and never by more
 # than the setup slack of the paths that the group launches. A miss at a
-# gate's own enable pin counts for the group behind it, and groups on the
-# free tree are left to the setup repair. The hold repair that follows mends
-# the paths into the group that the later clock breaks.
+# gate's own enable pin counts for the group behind it. Registers on the
+# free tree are left to the setup repair, unless ECO_SKEW_FREE is set: then
+# each such register short of the margin gets a pad at its own clock pin.
+# The hold repair that follows mends the paths into the group that the later
+# clock breaks.
 
 # The clock gate whose output clocks a register's clock pin (sta pin), or ""
 # where the pin hangs on the free tree
@@ -111,6 +113,7 @@ proc skew_late_groups {margin_ps pad_masters {rounds 3}} {
   if {$::env(ECO_SKEW_KEEP_PORTS)} {
     set port_cells [port_registers]
   }
+  set free [expr {[info exists ::env(ECO_SKEW_FREE)] && $::env(ECO_SKEW_FREE)}]
   set pads {}
   for {set round 0} {$round < $rounds} {incr round} {
     # Worst slack into each gate group among the endpoints short of the margin
@@ -131,7 +134,12 @@ proc skew_late_groups {margin_ps pad_masters {rounds 3}} {
         set gate [gate_of_clock_pin $clock_pin]
       }
       if {$gate eq ""} {
-        continue
+        # With ECO_SKEW_FREE, a register on the free tree is a group of its
+        # own and gets its pad at its clock pin.
+        if {!$free || [string match ICG* [get_property $register ref_name]]} {
+          continue
+        }
+        set gate $register
       }
       set key [get_full_name $gate]
       set slack [get_property $path slack]
@@ -143,7 +151,12 @@ proc skew_late_groups {margin_ps pad_masters {rounds 3}} {
     set added 0
     dict for {key slack} $shortfall {
       set gate [dict get $gates $key]
-      set registers [registers_behind $gate]
+      set on_free_tree [expr {![string match ICG* [get_property $gate ref_name]]}]
+      if {$on_free_tree} {
+        set registers [list $gate]
+      } else {
+        set registers [registers_behind $gate]
+      }
       set ports 0
       foreach register $registers {
         if {[dict exists $port_cells [[sta::sta_to_db_inst $register] getName]]} {
@@ -187,8 +200,8 @@ proc skew_late_groups {margin_ps pad_masters {rounds 3}} {
       set pad [pad_entry [$db_gate getName]/CLK $best $index]
       lappend pads $pad
       incr added
-      puts [format "useful skew: %s (%d registers) %.1f ps short, %.1f ps of room: %s (%.1f ps)" $key \
-        [llength $registers] $need $room $best [dict get $delays $best]]
+      puts [format "useful skew: %s%s (%d registers) %.1f ps short, %.1f ps of room: %s (%.1f ps)" $key \
+        [expr {$on_free_tree ? " on the free tree" : ""}] [llength $registers] $need $room $best [dict get $delays $best]]
     }
     puts "useful skew round $round: $added delay cells"
     if {!$added} {
