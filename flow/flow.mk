@@ -317,7 +317,7 @@ ECO_SLEW_BUFFER ?= none
 export ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_SKEW_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_DRT_ITERATION ECO_DRT_RETRIES ECO_DROP_TREE_RULES ECO_CLEAN_ROUNDS
 export ECO_LEAF_SLEW_PS ECO_LEAF_SPAN_UM ECO_SLEW_BUFFER
 # The last ECO round's database goes to the final stage.
-FINAL_IN ?= 7_eco4_clean
+FINAL_IN ?= 7_eco3_clean
 export FINAL_IN
 .PHONY: eco
 eco: $(FLOW_DIR)/$(FINAL_IN).odb
@@ -352,14 +352,13 @@ $(FLOW_DIR)/$(2)_clean.odb: $(FLOW_DIR)/$(2)_clean.stamp
 	@test -s $$@
 endef
 $(eval $(call eco_round,7_route,7_eco,ECO_SKEW_KEEP_PORTS=0))
-$(eval $(call eco_round,7_eco_clean,7_eco2,ECO_SKEW_KEEP_PORTS=1))
-$(eval $(call eco_round,7_eco2_clean,7_eco3,ECO_SKEW_KEEP_PORTS=1 CLOCK_LEAF_UM=0 ECO_LEAF_SLEW_PS=52 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L))
-# The fourth round also pads the clock pins of registers on the free tree
-# that miss setup (ECO_SKEW_FREE). On the eleventh pass's routed database the
-# estimator prefetch's end_count and alloc_q registers missed by up to
-# 89.7 ps after the first round, where the setup repair could not buffer the
-# path, and their own paths had 184 ps or more to spare.
-$(eval $(call eco_round,7_eco3_clean,7_eco4,ECO_SKEW_KEEP_PORTS=1 CLOCK_LEAF_UM=0 ECO_LEAF_SLEW_PS=52 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L ECO_SKEW_FREE=1))
+# The second and third rounds also pad the clock pins of registers on the
+# free tree that miss setup (ECO_SKEW_FREE). On the eleventh pass's routed
+# database the estimator prefetch's end_count and alloc_q registers missed by
+# up to 89.7 ps after the first round, where the setup repair could not
+# buffer the path, and their own paths had 184 ps or more to spare.
+$(eval $(call eco_round,7_eco_clean,7_eco2,ECO_SKEW_KEEP_PORTS=1 ECO_SKEW_FREE=1))
+$(eval $(call eco_round,7_eco2_clean,7_eco3,ECO_SKEW_KEEP_PORTS=1 CLOCK_LEAF_UM=0 ECO_LEAF_SLEW_PS=52 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L ECO_SKEW_FREE=1))
 
 $(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/$(FINAL_IN).odb flow/load.tcl flow/final.tcl FORCE
 	$(call stamp,$(FILL_CELLS) $(FINAL_IN))
