@@ -152,7 +152,7 @@ if {$::env(ECO_REPAIR)} {
     report_eco_slacks "after useful skew"
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-    -sequence "sizeup,buffer,vt_swap" -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    -sequence $::env(ECO_SETUP_MOVES) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   report_eco_slacks "after setup repair"
   repair_hold_by_mode
   report_eco_slacks "after hold repair"
