@@ -289,9 +289,7 @@ ECO_SKEW_MARGIN_PS ?= 8
 # on estimates until signoff extracts them, and the sixth pass's first
 # stage run ended its repairs at +0.2 ps with no margin.
 ECO_SETUP_MARGIN_PS ?= 5
-# Moves of the ECO's setup repair. With pads at free-tree clock pins, the
-# buffer move stopped the eleventh pass's second round with a segmentation
-# fault in its second pass, so those rounds size and swap Vt only.
+# Moves of the ECO's setup repair
 ECO_SETUP_MOVES ?= sizeup,buffer,vt_swap
 # repair_design works to this share below the slew limit, since signoff's
 # extraction of each corner differs a little from the flow's.
@@ -320,8 +318,6 @@ ECO_LEAF_SPAN_UM ?= 30
 ECO_SLEW_BUFFER ?= none
 export ECO_SETUP_MOVES ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_SKEW_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_DRT_ITERATION ECO_DRT_RETRIES ECO_DROP_TREE_RULES ECO_CLEAN_ROUNDS
 export ECO_LEAF_SLEW_PS ECO_LEAF_SPAN_UM ECO_SLEW_BUFFER
-comma := ,
-
 # The last ECO round's database goes to the final stage.
 FINAL_IN ?= 7_eco3_clean
 export FINAL_IN
@@ -358,13 +354,13 @@ $(FLOW_DIR)/$(2)_clean.odb: $(FLOW_DIR)/$(2)_clean.stamp
 	@test -s $$@
 endef
 $(eval $(call eco_round,7_route,7_eco,ECO_SKEW_KEEP_PORTS=0))
-# The second and third rounds also pad the clock pins of registers on the
-# free tree that miss setup (ECO_SKEW_FREE). On the eleventh pass's routed
-# database the estimator prefetch's end_count and alloc_q registers missed by
-# up to 89.7 ps after the first round, where the setup repair could not
-# buffer the path, and their own paths had 184 ps or more to spare.
-$(eval $(call eco_round,7_eco_clean,7_eco2,ECO_SKEW_KEEP_PORTS=1 ECO_SKEW_FREE=1 ECO_SETUP_MOVES=sizeup$(comma)vt_swap))
-$(eval $(call eco_round,7_eco2_clean,7_eco3,ECO_SKEW_KEEP_PORTS=1 CLOCK_LEAF_UM=0 ECO_LEAF_SLEW_PS=52 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L ECO_SKEW_FREE=1 ECO_SETUP_MOVES=sizeup$(comma)vt_swap))
+# ECO_SKEW_FREE=1 also pads the clock pins of registers on the free tree
+# that miss setup. In the eleventh pass's second round it took setup from
+# -89.7 to -47.6 ps, and the session then stopped in the setup repair
+# (segmentation fault) and, with buffering off, later under
+# set_case_analysis (heap corruption), so no round uses it yet.
+$(eval $(call eco_round,7_eco_clean,7_eco2,ECO_SKEW_KEEP_PORTS=1))
+$(eval $(call eco_round,7_eco2_clean,7_eco3,ECO_SKEW_KEEP_PORTS=1 CLOCK_LEAF_UM=0 ECO_LEAF_SLEW_PS=52 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L))
 
 $(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/$(FINAL_IN).odb flow/load.tcl flow/final.tcl FORCE
 	$(call stamp,$(FILL_CELLS) $(FINAL_IN))
