@@ -337,6 +337,22 @@ Runs past placement
      - none
      - 0 router violations; drc, lvs and routing pass
      - 15,469 um2 of cells (sign-off figure), 99,768 cells
+   * - ``make signoff`` from an empty build folder on a clean clone of ``be5a785``, 12 threads (Tenth pass: closure from an empty build folder)
+     - views and own checks (all pass); sign-off run not valid
+     - +7.7 (third ECO round's own timing)
+     - not reported
+     - +10.0 fast
+     - none
+     - 0 router violations
+     - 98,942 cells after the tree stage
+   * - ``make gds views`` from an empty build folder on ``addc2e1``, 12 threads, first ECO round only (Eleventh pass: the four port faults, from an empty build folder)
+     - views and own checks; sign-off: SIGNOFF FAIL (equiv, slack, clocks, electrical; power and ir error)
+     - -100.8 (sign-off, functional mode)
+     - -4,704 (first ECO round's database, extracted)
+     - -15.1 fast (sign-off)
+     - none
+     - 0 router violations
+     - 104,832 cells (check_cells.py)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".

@@ -11,13 +11,12 @@ through the team's own OpenROAD stages.
 
 ![Layout of the routed database](doc/layout.png)
 
-The picture, drawn by `flow/picture.py`, is the final database of the ninth
-pass (scan chains dealt out by the tree's leaf groups, three ECO rounds on
-the routed database, routed with no violation left, and filled): flops
-blue, logic green, clock cells orange, filler and taps grey. The four SRAMs
-stand flush with the north edge, and the pins are on the edges that the
-plan gives (FFT input north, deinterleaver ports south, LLR and NCP east,
-register port west).
+The picture, drawn by `flow/picture.py`, is the final database of the
+eleventh pass (the first ECO round, routed with no violation left, and
+filled; not signed off): flops blue, logic green, clock cells orange, filler
+and taps grey. The four SRAMs stand flush with the north edge, and the pins
+are on the edges that the plan gives (FFT input north, deinterleaver ports
+south, LLR and NCP east, register port west).
 
 ## Targets and results
 
