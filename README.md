@@ -51,9 +51,16 @@ estimate.
 | Outline | 3:1, long edges north and south, 52% starting utilization | 388.80 x 129.60 um die (frozen); open: 54.11% at floorplan, since the NCP store's second bank came after RTL freeze | `check_floorplan.py` |
 | Vt mix | SLVT at most 25% of cells | 15.8% SLVT | `check_cells.py` |
 | Static IR drop, power | under 3% per rail, 3 mW per SRAM | not measured: the workload fails on the final netlist | `signoff` power and ir (error) |
-| Routing, LVS | clean | LVS passes; routing as given by the sign-off run below | `signoff` |
+| Routing, DRC, LVS | clean | met: no router violation after the first ECO round; routing, drc and lvs pass | `signoff` |
 | Size | about 50,000 placed cells (bar 100,000) | missed: 104,832 cells on the final database (without filler and taps) | `check_cells.py` |
 | SRAM area | 11,172 um2 | 11,172 um2 (four macros) | floorplan |
+
+The sign-off run (`runs/signoff.csv`) passed 20 checks, among them lock,
+design, bench, coverage, mutants, size (92,260 synthesized cells), structure,
+crossings, placement, macros, grid, routing, drc, lvs, corners, parasitics,
+sdc, constrained, exceptions and goals, with 16,790 um2 of cells and
+997,059 um of wire. It failed gatesim, equiv, rtl, power, ir, slack, clocks
+and electrical, each listed in `signoff/pending`.
 
 ## What is closed and what is open
 
@@ -92,7 +99,7 @@ Open (each in `signoff/pending`):
   signed off. doc/integration.rst still gives the ninth pass's figures.
 - CI runs `make test` and `make ci-flow` side by side. A dry run of
   `.ci/run` on a clean clone of `88de33a` with an empty HOME passed in
-  1,297 s, beside the flow.
+  1,297 s beside the flow, and on `cc688a4` in 1,225 s beside the sign-off run.
 
 ## Use
 
