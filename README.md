@@ -20,7 +20,7 @@ south, LLR and NCP east, register port west).
 
 ## Targets and results
 
-Status at `a73b1ca`: not signed off. The RTL now carries the register-rule
+Status at `926d00a`: not signed off. The RTL now carries the register-rule
 fixes D6 and D7 and the fixes of four faults at the ports (the write port's
 address and data hold between writes, the ring's readiness uses the depth
 taken at the run's first symbol, the NCP block store has two banks of eight
