@@ -49,9 +49,10 @@ CORE_UTILIZATION ?= 52
 ASPECT_RATIO     ?= 3
 CORE_MARGIN_UM   ?= 2.16
 TAP_DISTANCE_UM  ?= 25
-# The outline is frozen at 388.80 x 129.60 um (457 rows), as sized at RTL
-# freeze from 52% utilization. Empty, the rows follow CORE_UTILIZATION.
-CORE_ROWS        ?= 457
+# Empty, the row count follows CORE_UTILIZATION: the 3:1 outline of
+# 395.28 x 131.76 um (468 rows) at 52% starting utilization. A count here
+# freezes the outline instead.
+CORE_ROWS        ?=
 FLOOR_SETTINGS   = $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN_UM) $(TAP_DISTANCE_UM) $(CORE_ROWS)
 
 # Placement settings
