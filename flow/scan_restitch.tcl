@@ -25,6 +25,10 @@
 # hop_buffers}: the net that feeds the first SI, the pin that takes the last
 # QN (an output buffer's input, or "" where the port itself does), and the
 # buffers met between flops.
+# The tail pin is the one nearest the last flop whose path to the port carries
+# no other load. The placement's repair can buffer a last QN together with its
+# functional loads, and moving such a shared buffer to another flop changes
+# the logic; the pin on the first net with another load is taken instead.
 proc scan_chain_trace {index} {
   set block [ord::get_db_block]
   set out [$block findBTerm "scan_out\[$index\]"]
@@ -36,6 +40,8 @@ proc scan_chain_trace {index} {
   set hop_buffers {}
   set tail ""
   set entry ""
+  set exclusive ""
+  set shared 0
   for {set steps 0} {$steps < 100000} {incr steps} {
     if {$net eq "NULL"} {
       error "scan restitch: chain $index is open"
@@ -48,6 +54,14 @@ proc scan_chain_trace {index} {
         return [list [lreverse $flops] $head $tail $hop_buffers]
       }
     }
+    if {![llength $flops] && !$shared} {
+      set exclusive $entry
+      set loads [expr {[$net getBTermCount] + [llength [lsearch -all -inline -not \
+        [lmap iterm [$net getITerms] {$iterm getIoType}] OUTPUT]]}]
+      if {$loads > 1} {
+        set shared 1
+      }
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       error "scan restitch: chain $index: net [$net getName] has no driver"
@@ -56,7 +70,7 @@ proc scan_chain_trace {index} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       if {![llength $flops]} {
-        set tail $entry
+        set tail $exclusive
       }
       lappend flops $inst
       set entry [$inst findITerm SI]
