@@ -16,7 +16,7 @@ derate either way, so it is an estimate.
 Block
 =====
 
-The die is 388.80 x 129.60 um, with the long edges north and south. Four
+The die is 395.28 x 131.76 um, with the long edges north and south. Four
 ``fakeram7_256x256`` sit flush with the north edge of the core. The block
 uses M1 to M7 for signals and M8 and M9 for its power grid.
 

@@ -381,11 +381,12 @@ Sizes
 -----
 
 The core is sized from the synthesized cell area with scan flops at 52%
-starting utilization, counting the SRAMs. At ``TAPS`` = 8 the standard cells
-take 13,491 um2 and the four SRAMs 11,172 um2, so the core needs 47,430 um2.
-A 3:1 die then measures 388.80 x 129.60 um with a core of 384.48 x 123.39 um
-(51.99%). The SRAMs are 84 um tall and stand flush with the north core edge,
-which leaves a channel of 39 um along the south edge where rows still get
+starting utilization, counting the SRAMs. At ``TAPS`` = 8, with both banks
+of the NCP block store, the standard cells take 14,497 um2 and the four SRAMs
+11,172 um2, so the core needs 49,363 um2. A 3:1 die then measures
+395.28 x 131.76 um (52,082 um2) with a core of 390.96 x 126.36 um in 468 rows
+(51.96%). The SRAMs are 84 um tall and stand flush with the north core edge,
+which leaves a channel of 42 um along the south edge where rows still get
 taps.
 
 .. list-table::
@@ -397,40 +398,40 @@ taps.
      - Contents
    * - C0
      - 2.16
-     - 19.88
+     - 20.37
      - register bridge and bank, reset synchronizers, ``cfg_`` and scan-in pins
    * - ``est_ram0``
-     - 19.88
-     - 57.13
+     - 20.37
+     - 57.62
      - SRAM (mirrored, pins east) with 2 um halos
    * - C1
-     - 57.13
-     - 163.48
+     - 57.62
+     - 166.89
      - estimator: window, lanes, prefetch, time averaging, reciprocal
    * - ``est_ram1``
-     - 163.48
-     - 200.73
+     - 166.89
+     - 204.14
      - SRAM (pins west)
    * - C2
-     - 200.73
-     - 246.31
+     - 204.14
+     - 250.98
      - pilot unit under the ``fft_`` pins, equalizer, deinterleaver write
        above the ``dil_wr_`` pins
    * - ``prof_ram0``
-     - 246.31
-     - 283.56
+     - 250.98
+     - 288.23
      - SRAM (mirrored, pins east)
    * - C3
-     - 283.56
-     - 321.54
+     - 288.23
+     - 327.25
      - profile arbiter and word register, NCP decoder
    * - ``prof_ram1``
-     - 321.54
-     - 358.79
+     - 327.25
+     - 364.50
      - SRAM (pins west)
    * - C4
-     - 358.79
-     - 386.64
+     - 364.50
+     - 393.12
      - read return buffer, demapper, LLR skid buffer, ``dil_rd_`` pins south,
        ``llr_``, ``ncp_`` and ``scan_out[14:0]`` pins east
 

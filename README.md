@@ -48,7 +48,7 @@ estimate.
 | Scan | full scan, 16 chains | every chain shifts on the final database | `tests/scan/run.sh` |
 | Clock gating | throughout | 92.3% of `clk` flops behind a gate | `check_cells.py` |
 | Throughput | at least 500 subcarriers per us | 501 | bench `test=workload` |
-| Outline | 3:1, long edges north and south, 52% starting utilization | 388.80 x 129.60 um die (frozen); open: 54.11% at floorplan, since the NCP store's second bank came after RTL freeze | `check_floorplan.py` |
+| Outline | 3:1, long edges north and south, 52% starting utilization | met on the twelfth pass's placement: 395.28 x 131.76 um die, 51.96% at floorplan | `check_floorplan.py` |
 | Vt mix | SLVT at most 25% of cells | 15.8% SLVT | `check_cells.py` |
 | Static IR drop, power | under 3% per rail, 3 mW per SRAM | not measured: the workload fails on the final netlist | `signoff` power and ir (error) |
 | Routing, DRC, LVS | clean | met: no router violation after the first ECO round; routing, drc and lvs pass | `signoff` |
@@ -89,9 +89,8 @@ Open (each in `signoff/pending`):
   setup to -47.6 ps in the second round, but both sessions that used it
   stopped (a segmentation fault in the setup repair, then heap corruption
   under `set_case_analysis`), so no round uses it yet.
-- Starting utilization 54.11% on the frozen outline, against 52% within 1
-  point, and 104,832 placed cells, above the planned 100,000: the NCP store's
-  second bank (2,592 flops) came after RTL freeze.
+- 104,832 placed cells on the eleventh pass's final database, above the
+  planned 100,000.
 - Bench: the demapper's split-stage idle flag and the `iteration` reset value
   (not visible at the ports) survive the mutant draw. The received level
   range is 4.1 dB wide (0.365 to 0.583 of full scale).
