@@ -505,10 +505,13 @@ clocks are apart. It is the 5th when they nearly coincide and the ``cfg_clk``
 period varies within its uncertainty, because both synchronizers can then
 resolve a cycle early. A table command (a ``TABLE_CMD`` write that is not
 refused) adds its SRAM access and any wait behind the readers of that SRAM.
-With the SRAM free it is answered at the 6th to 8th edge at 4 ns, and at the
-5th (commit) or 6th (load) at 10 ns. A request also waits while the bank still
-finishes an earlier access. ``cfg_clk`` may stop while ``cfg_req`` and
-``cfg_ack`` are both low.
+With the SRAM free it is answered at the 7th edge at 4 ns. At 10 ns a commit or
+a profile load is answered at the 5th edge and an estimate load at the 6th.
+When the edges of the two clocks nearly coincide, an estimate commit at 10 ns
+can be answered one edge later, and under the conditions given above for the
+5th edge, a profile-table command at 4 ns or an estimate load at 10 ns one edge
+earlier. A request also waits while the bank still finishes an earlier access.
+``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are both low.
 
 ``cfg_error`` is set in these cases, and a refused access has no effect:
 

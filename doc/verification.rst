@@ -125,14 +125,22 @@ Checks made in every run:
 * a watchdog ends the run after 2,000,000 cycles or 300,000 cycles without
   progress.
 
-In the registers run, at every ``cfg_clk`` phase step, a register read must be
-answered 6 or 7 ``cfg_clk`` cycles after ``cfg_req`` (interface description,
-Register port). The bank's table request leaves a flop in the cycle after its
-decode, and the estimator's table port answers a commit four cycles after the
-request and a load five (specification, Register bank and Estimator, Table
-port). An estimate-table command therefore waits at least five ``clk`` cycles
-longer than a register read, more than a ``cfg_clk`` period, and must be
-answered at least one ``cfg_clk`` cycle later than the read at the same phase.
+In the registers run, at every ``cfg_clk`` phase step, the ``ID`` read must be
+answered at the 6th or 7th ``cfg_clk`` edge that samples ``cfg_req`` high, the
+count of the interface description (Register port). The bench raises
+``cfg_req`` on a falling edge and counts falling edges up to the one that sees
+``cfg_ack`` high, which gives the same number. The interface gives the 6th
+edge here, because the bench keeps the ``cfg_clk`` period steady during an
+access, so the check accepts one edge more than the interface allows. The
+bank's table request leaves a flop in the cycle after its decode, and the
+estimator's table port answers a commit four cycles after the request and a
+load five (specification, Register bank and Estimator, Table port). An
+estimate-table command therefore waits at least five ``clk`` cycles longer than
+a register read, more than a ``cfg_clk`` period, and both estimate commits and
+the load must be answered at a later edge than the read at the same phase. No
+run checks the edge of a table command against the interface, or any edge with
+``cfg_clk`` at 10 ns. The register unit bench also runs at 10 ns, but it only
+prints the range of edges that it sees.
 
 A run passes when its last line is ``BENCH PASS``. The first failed check
 prints ``BENCH FAIL`` with its reason and ends the run.
