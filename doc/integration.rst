@@ -58,9 +58,10 @@ Each copy is placed unmirrored (R0), so that its pins meet the FFT engine and
 the deinterleaver memory on the same edges in every copy. Copies side by side
 face each other east to west, so the LLR and NCP outputs of one copy and the
 register port of the next share the channel between them. The channel
-carries about 225 nets north or south, and we suggest 21.6 um: the copies'
+carries about 225 nets north or south, and we suggest 15.12 um: the copies'
 pitch is then 410.4 um, 19 times the pitch of the M9 straps, and one top grid
-lines up with every copy.
+lines up with every copy. The channel then holds 315 M5 tracks and 236 M7
+tracks.
 
 The abstract obstructs M1 to M9 over the whole block, so the top routes no
 signal over it. The only connections on the block's area are the supply pins
