@@ -353,6 +353,14 @@ Runs past placement
      - none
      - 0 router violations
      - 104,832 cells (check_cells.py)
+   * - ``make -f flow/flow.mk place``, then ``gds views``, from an empty build folder on ``150b495``, 12 threads (Twelfth pass: outline at 52% and the scan restitch's tail)
+     - views and own checks (all pass); sign-off: SIGNOFF FAIL, 27 passed (electrical: 4 slew pins)
+     - +5.6 (third ECO round's own timing); slack passes in sign-off
+     - 0.0 (third ECO round's own timing)
+     - +10.0 fast (third ECO round); hold passes in sign-off
+     - none
+     - 0 router violations; drc, lvs and routing pass
+     - 102,952 cells (check_cells.py)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".
