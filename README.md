@@ -93,8 +93,8 @@ Open (each in `signoff/pending`):
   off. doc/integration.rst gives the new outline and copy pitch, but its
   clock, port, power-strap, IR and scan figures are still the ninth pass's.
 - CI runs `make test` and `make ci-flow` side by side. A dry run of
-  `.ci/run` on a clean clone of `cc688a4` with an empty HOME passed in
-  1,225 s beside the sign-off run.
+  `.ci/run` on a clean clone of `e0105c7` with an empty HOME passed in
+  990 s.
 
 ## Use
 
