@@ -136,10 +136,13 @@ if {$::env(ECO_REPAIR)} {
   # repair_design judges slew on its own estimates, so the nets that still
   # break the limit less the margin on the extracted parasitics get a buffer
   # beside their driver (ECO_SLEW_BUFFER, none to leave them; the slews of
-  # those nets read here stay those of the old wires until the router).
+  # those nets read here stay those of the old wires until the router). With
+  # ECO_SLEW_SPLIT_UM above 0, such a net whose driver the repair may resize
+  # has its loads parted into groups, each behind a buffer of its own.
   if {$::env(ECO_SLEW_BUFFER) ne "none"} {
     source flow/eco_targets.tcl
-    buffer_slew_nets $::env(ECO_SLEW_MARGIN_PCT) $::env(ECO_SLEW_BUFFER) $::env(DONT_USE_CELLS)
+    buffer_slew_nets $::env(ECO_SLEW_MARGIN_PCT) $::env(ECO_SLEW_BUFFER) $::env(DONT_USE_CELLS) \
+      $::env(ECO_SLEW_SPLIT_UM)
   }
   set_case_analysis 0 [get_ports scan_en]
   report_eco_slacks "after design repair"

@@ -16,7 +16,16 @@
 # net's loads; the driver then sees only the buffer's input. A first trial
 # on the second round's database also took two buffers of high-fanout nets
 # (59 and 67 loads, under 320 ps), where a buffer beside the driver only
-# adds a stage; those are left to the report. split_slow_clock_leaves reads the slew of
+# adds a stage; those are left to the report unless split_um is above 0.
+# Then the loads of such a net whose driver the repair may resize are
+# parted by halving the longer side into groups at most split_um
+# across and of at most 32 pins, and a buffer at each group's centre, fed
+# from the net, drives that group. The twelfth pass's sign-off found four
+# clock-gate SE pins at up to 347.0 ps at FF on such a net (a scan-enable
+# net of 72 loads, with a BUFx24 driver 70 um from those four), which the
+# estimate-based repair_design had taken for repaired (run record "Twelfth
+# pass: outline at 52% and the scan restitch's tail"). split_slow_clock_leaves
+# reads the slew of
 # every register clock pin at a chosen corner and splits each leaf whose
 # worst pin breaks a limit into groups along the leaf's longer side, each at
 # most span_um long; the driver moves to the first group and a buffer of the
@@ -60,7 +69,7 @@ proc slew_violator_pins {text} {
   return $pins
 }
 
-proc buffer_slew_nets {margin_pct cell fixed_patterns} {
+proc buffer_slew_nets {margin_pct cell fixed_patterns {split_um 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [sta::max_slew_check_limit]
@@ -119,7 +128,11 @@ proc buffer_slew_nets {margin_pct cell fixed_patterns} {
       }
     }
     if {!$fixed} {
-      puts "slew buffer: net $name is driven by $driver_master, which the repair may resize, left to the report"
+      if {$split_um > 0} {
+        lappend added {*}[split_slow_net $net $driver $master $split_um]
+      } else {
+        puts "slew buffer: net $name is driven by $driver_master, which the repair may resize, left to the report"
+      }
       continue
     }
     lassign [$driver getAvgXY] found x y
@@ -163,6 +176,104 @@ proc buffer_slew_nets {margin_pct cell fixed_patterns} {
       [expr {double($y) / $dbu}] [llength $loads]]
   }
   puts [format "slew buffers: %d nets over %.0f ps, %d buffers" [dict size $nets] $target [llength $added]]
+  return $added
+}
+
+# Place of a database pin (its access point, else its cell's centre)
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Groups of {iterm x y} items, parted at the middle of the longer side until
+# each is at most span (database units) across and holds at most max_pins
+proc bisect_loads {items span max_pins} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {([llength $items] <= $max_pins && max($width, $height) <= $span) || [llength $items] < 2} {
+    return [list $items]
+  }
+  # The cut is at the middle of the longer side, so that a far branch keeps
+  # its loads together; at the median where every load lies on one side.
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set low [lindex $sorted 0 $index]
+  set high [lindex $sorted end $index]
+  set middle [expr {($low + $high) / 2.0}]
+  set half 0
+  while {$half < [llength $sorted] && [lindex $sorted $half $index] <= $middle} {
+    incr half
+  }
+  if {$half == 0 || $half == [llength $sorted]} {
+    set half [expr {[llength $sorted] / 2}]
+  }
+  return [concat [bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $span $max_pins] \
+    [bisect_loads [lrange $sorted $half end] $span $max_pins]]
+}
+
+# A buffer of master at the centre of each group of the net's loads, fed
+# from the net; returns the buffers
+proc split_slow_net {net driver master split_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend items [list $iterm {*}[iterm_xy $iterm]]
+    }
+  }
+  if {![llength $items]} {
+    error "split_slow_net: net [$net getName] has no loads"
+  }
+  set groups [bisect_loads $items [expr {round($split_um * $dbu)}] 32]
+  set added {}
+  set count 0
+  foreach group $groups {
+    set buffer_name "eco_slew_split_$count"
+    while {[$block findInst $buffer_name] ne "NULL" || [$block findNet ${buffer_name}_net] ne "NULL"} {
+      incr count
+      set buffer_name "eco_slew_split_$count"
+    }
+    incr count
+    set sx 0
+    set sy 0
+    foreach item $group {
+      incr sx [lindex $item 1]
+      incr sy [lindex $item 2]
+    }
+    set x [expr {$sx / [llength $group]}]
+    set y [expr {$sy / [llength $group]}]
+    set out_net [odb::dbNet_create $block ${buffer_name}_net]
+    set inst [odb::dbInst_create $block $master $buffer_name]
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $out_net
+      }
+    }
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    puts [format "slew split: %s (%s) on %s at (%.1f, %.1f), %d loads" $buffer_name [$master getName] \
+      [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $group]]
+  }
   return $added
 }
 

@@ -317,10 +317,14 @@ ECO_LEAF_SPAN_UM ?= 30
 # still breaks the slew limit less ECO_SLEW_MARGIN_PCT on the extracted
 # parasitics after repair_design (none to leave them)
 ECO_SLEW_BUFFER ?= none
+# Nets over that limit whose driver the repair may resize: 0 leaves them to
+# the report; above 0 parts their loads into groups at most this wide (um),
+# each behind an ECO_SLEW_BUFFER of its own (flow/eco_targets.tcl)
+ECO_SLEW_SPLIT_UM ?= 0
 export ECO_SETUP_MOVES ECO_REPAIR CLOCK_LEAF_UM CLOCK_SPLIT_UM ECO_SKEW_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_DRT_ITERATION ECO_DRT_RETRIES ECO_DROP_TREE_RULES ECO_CLEAN_ROUNDS
-export ECO_LEAF_SLEW_PS ECO_LEAF_SPAN_UM ECO_SLEW_BUFFER
+export ECO_LEAF_SLEW_PS ECO_LEAF_SPAN_UM ECO_SLEW_BUFFER ECO_SLEW_SPLIT_UM
 # The last ECO round's database goes to the final stage.
-FINAL_IN ?= 7_eco3_clean
+FINAL_IN ?= 7_eco4_clean
 export FINAL_IN
 .PHONY: eco
 eco: $(FLOW_DIR)/$(FINAL_IN).odb
@@ -362,6 +366,12 @@ $(eval $(call eco_round,7_route,7_eco,ECO_SKEW_KEEP_PORTS=0))
 # set_case_analysis (heap corruption), so no round uses it yet.
 $(eval $(call eco_round,7_eco_clean,7_eco2,ECO_SKEW_KEEP_PORTS=1))
 $(eval $(call eco_round,7_eco2_clean,7_eco3,ECO_SKEW_KEEP_PORTS=1 CLOCK_LEAF_UM=0 ECO_LEAF_SLEW_PS=52 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L))
+# The fourth parts the loads of nets that still break the slew limit less
+# the margin and whose driver the repair may resize, each group behind a
+# buffer of its own: the third round's sign-off (twelfth pass) found the
+# far branch of a scan-enable net over the limit (run record "Thirteenth
+# pass").
+$(eval $(call eco_round,7_eco3_clean,7_eco4,ECO_SKEW_KEEP_PORTS=1 CLOCK_LEAF_UM=0 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L ECO_SLEW_SPLIT_UM=30))
 
 $(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/$(FINAL_IN).odb flow/load.tcl flow/final.tcl FORCE
 	$(call stamp,$(FILL_CELLS) $(FINAL_IN))
