@@ -106,6 +106,9 @@ Checks made in every run:
   one of the case's streams (as loaded, with the alternate enables, with the
   renewed words), taken in that order and never back;
 * ``llr_valid`` held, and the beat unchanged, until ``llr_ready`` takes it;
+* once a ``STATUS`` read after a halt has returned ``drained``, no LLR or NCP
+  beat and no deinterleaver write or read until the next ``CTRL.run`` write
+  that starts a run;
 * outside a core reset, ``dil_wr_addr`` and ``dil_wr_data`` change only at an
   edge with ``dil_wr_valid``, ``dil_rd_addr`` only with ``dil_rd_req``, the
   other ``llr_*`` outputs only with ``llr_valid`` and the other ``ncp_*``
@@ -251,7 +254,18 @@ Runs
        ``clk`` period before each of these reads. On the RTL of
        5db6652, from before the demapper reported waiting cells, the run
        fails at the ``STATUS`` read, which shows that the header had been
-       taken while the cell waited.
+       taken while the cell waited. A third case (``drain``, one 4K symbol
+       at D = 1 on a static noiseless channel, so its table does not change)
+       is replayed 32 times as a run of one symbol, halted 1,000 cycles after
+       ``CTRL.run`` is set, with ``STATUS`` read back to back from the halt
+       until the slice is drained. No data cell lies in the last 64 positions
+       of its slot, so the last cell reaches the demapper well after the one
+       before it. Once every beat but the last has passed, ``llr_ready`` is
+       held low until 200 cycles after the last beat is offered. Each replay
+       starts the symbol one ``clk`` cycle later, and the reads come every 32
+       cycles, so the sweep puts a read on every cycle of the drain. Any
+       ``drained`` read before the last beat is then followed by a beat. The
+       run fails if the reads are more than 32 cycles apart.
      - R2, D6
    * - ``+test=overrun``
      - ``llr_ready`` low from the start of a 128-symbol run with gaps until
@@ -447,12 +461,13 @@ Mutants
 
 The mutant check of the sign-off run draws 30 mutants over all modules and 20
 in control logic. In the ninth pass's whole sign-off run it left five
-survivors. Two of them now fail a run, and the other three are explained
+survivors. Three of them now fail a run, and the other two are explained
 below. On the RTL of be5a785, a sign-off run of the function checks alone
 (design, bench, coverage and mutants) caught 29 of 30 and 18 of 20, with
 mutants 9, 105 and 110 left, and its runs reached 99.3% of the lines and 98.1%
 of the branches. With the present bench on the RTL of a208514, the mutant check
-catches 29 of 30 and 19 of 20, with mutants 9 and 107 left.
+catches 29 of 30 and 19 of 20, with mutants 9 and 107 left. The mutant check
+has not been run again since the ``drain`` case was added to the stalls run.
 
 .. list-table::
    :header-rows: 1
@@ -469,9 +484,11 @@ catches 29 of 30 and 19 of 20, with mutants 9 and 107 left.
      - fails ``+test=registers`` (answer time at the first phase step)
    * - ``rtl/demap_split.sv``: the split stage's idle flag stuck at 1
      - ``STATUS.drained`` reads 1 for one cycle while the last cell of a
-       symbol is in the split stage, after a halt and only when the symbol's
-       last slot position is void.
-     - not caught (see `Limits of the plan`_)
+       symbol is in the split stage. This happens after a halt, and only when
+       the last data cell of the slot comes long enough after the one before
+       it for the rest of the demapper to empty.
+     - fails ``+test=stalls`` (a beat after ``drained``, replay 28 of the
+       ``drain`` case) with the flag held at 1 in a copy of the RTL
    * - ``rtl/ncp_decoder.sv``: bit 0 of the iteration count's reset value
        inverted
      - Nothing. The decoder enters its decode state only from its load state,
@@ -519,19 +536,19 @@ The overrun run must fill the ring of 63 slots of 4096 cells at the input rate
 before the first drop, which takes about 524,000 cycles, and the whole period
 of 128 symbols takes about 1,050,000 cycles at the input. The back end reads
 the held slots at one word a cycle and has caught up by the last symbol. This
-run alone takes about 1,090,000 cycles, more than a third of the 3.0 million
+run alone takes about 1,090,000 cycles, about a third of the 3.4 million
 cycles of all runs.
 
 The final hold of the stalls run keeps the LLR output register full, so it
-checks ``drained`` against a demapper that forgets its output beat (that
-fault makes the run fail) but not against one that forgets a cell in its
-codeword split stage alone. Such a cell is held for one cycle while the later
-stages are empty. After a halt that happens only at the end of a data symbol
-whose last slot position is void, and then ``STATUS.drained`` would read 1 for
-that one cycle. A register read samples ``drained`` once per access, every 32
-``clk`` cycles or so, so a run that must catch it needs about 32 drains of one
-symbol each at different offsets, about 420,000 cycles or an eighth of the
-bench's time. The bench has no such run.
+checks ``drained`` against a demapper that forgets its output beat but not
+against one that forgets a cell in its codeword split stage alone. Such a cell
+is held there for one cycle while the later stages are empty, so
+``STATUS.drained`` would read 1 for that one cycle. A register read samples
+``drained`` once per access, every 32 ``clk`` cycles, so the ``drain`` case of
+the stalls run needs 32 replays of one symbol, about 440,000 cycles. The case
+covers the end of the read-out of a slot only. A cell that waits in the split
+stage at any other time does so while a later stage or the read side is busy,
+which keeps ``drained`` low anyway.
 
 The stalls run holds the waiting cell of profile 1 only in the codeword
 split's output register. A cell can also wait in either of the lookup's two

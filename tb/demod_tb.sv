@@ -941,7 +941,20 @@ module demod_tb;
     if (tables) load_tables();
   endtask
 
+  // Once a STATUS read after the halt has found the slice drained, nothing
+  // may leave it until the next run is started.
+  bit     drain_watch = 1'b0;
+  longint poll_period = 0;
+
+  always @(posedge clk) begin
+    if (drain_watch && llr_valid && llr_ready) fail("LLR beat after STATUS reported the slice drained");
+    if (drain_watch && ncp_valid) fail("NCP beat after STATUS reported the slice drained");
+    if (drain_watch && dil_rd_req) fail("deinterleaver read after STATUS reported the slice drained");
+    if (drain_watch && dil_wr_valid) fail("deinterleaver write after STATUS reported the slice drained");
+  end
+
   task automatic start_run();
+    drain_watch = 1'b0;
     forget_word_registers();
     fft_symbols_sent = 0;
     store_data_writes = 0;
@@ -952,10 +965,15 @@ module demod_tb;
   task automatic halt_run();
     logic [31:0] status;
     int polls;
+    longint last_poll;
     reg_write(RegCtrl, {30'h0, 1'(fft_8k), 1'b0});
     polls = 0;
+    last_poll = cycle;
     do begin
       reg_read(RegStatus, status);
+      if (cycle - last_poll > poll_period) poll_period = cycle - last_poll;
+      last_poll = cycle;
+      if (status[1]) drain_watch = 1'b1;
       polls++;
       if (polls > 20000) fail("slice never reports drained after halt");
     end while (status[0] || !status[1]);
@@ -1124,6 +1142,73 @@ module demod_tb;
   task automatic test_ncp_low();
     play_case("ncp_low_clean", 3, 3);
     play_case("ncp_low_noise", 2, 8);
+  endtask
+
+  // Drain after a halt
+  // The last data cell of the drain case reaches the demapper after the rest
+  // of the slice has gone idle, and the demapper alone then holds it for a
+  // single cycle. The case's one symbol is replayed as a run of its own,
+  // halted during the symbol, and each replay starts one clk cycle later
+  // against the fixed rhythm of the STATUS reads, so that one read of the
+  // sweep falls on any given cycle. The last beat is held on the link for a
+  // while, so a read that finds the slice drained too early is followed by a
+  // beat. The replays rely on a table that the symbol leaves unchanged.
+  localparam int DrainOffsets = 32;
+  localparam int DrainHaltDelay = 1000;
+  localparam int DrainHold = 200;
+
+  task automatic test_drain();
+    longint beats_before;
+    int beats;
+    load_case("drain");
+    reset_core(6);
+    settle_core();
+    memory.set_latency(3, 3);
+    configure(1'b1);
+    for (int i = 0; i < estimate_count; i++) begin
+      if (estimate_after[i] != estimate_list[i]) fail("drain: the symbol changes the estimate table");
+    end
+    if (received_count != 1 || data_count != 1) fail("drain: the case must hold one data symbol");
+    beats = symbol_beats(0, StreamLoaded);
+    poll_period = 0;
+
+    for (int offset = 0; offset < DrainOffsets; offset++) begin
+      string what;
+      what = $sformatf("drain at offset %0d", offset);
+      keep_counts();
+      arm_llr(1'b0);
+      arm_ncp(1'b0);
+      ready_mode = ReadyHigh;
+      beats_before = llr_received;
+      start_run();
+      fork
+        begin
+          repeat (offset) @(negedge clk);
+          send_symbols(0, 1);
+        end
+        begin
+          repeat (DrainHaltDelay) @(negedge clk);
+          halt_run();
+        end
+        begin
+          wait (llr_received == beats_before + beats - 1);
+          ready_mode = ReadyLow;
+          wait (llr_valid);
+          repeat (DrainHold) @(negedge clk);
+          if (llr_received != beats_before + beats - 1) fail({what, ": the last beat passed during the hold"});
+          ready_mode = ReadyHigh;
+        end
+      join
+      wait_outputs(what);
+      check_store_writes(what);
+      check_counters(what, 0);
+    end
+
+    if (poll_period > DrainOffsets) begin
+      fail($sformatf("drain: STATUS reads %0d cycles apart, more than the %0d offsets of the sweep", poll_period,
+                     DrainOffsets));
+    end
+    $display("drain: %0d replays one clk cycle apart, STATUS read every %0d cycles", DrainOffsets, poll_period);
   endtask
 
   localparam int SweepPhases [2] = '{0, 3};
@@ -1881,6 +1966,7 @@ module demod_tb;
       "stalls": begin
         test_stalls();
         test_profile_wait();
+        test_drain();
       end
       "overrun": test_overrun();
       "registers": test_registers();

@@ -14,11 +14,12 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import common, demod, equalizer, estimator, ncp, pilot, registers, transmit  # noqa: E402
+from model import common, deinterleaver, demod, equalizer, estimator, ncp, pilot, registers, transmit  # noqa: E402
 
 CASES = os.path.join(ROOT, 'tests', 'cases')
 SWEEP_PHASES = (0, 3)
 PERIOD_SYMBOLS = 128
+DRAIN_TAIL = 64
 
 
 # Configuration
@@ -601,6 +602,30 @@ def band_edges():
     assert all(beats == [(0, 2, True)] for beats in result['ncp_beats'])
 
 
+def drain():
+    # One symbol, replayed by the bench as runs of their own. No data cell sits
+    # in the last DRAIN_TAIL positions of the read-out, so the last cell waits in
+    # the read side's output stage while the demapper empties behind the cell
+    # before it, and then passes the demapper alone. A noiseless static channel
+    # leaves the table unchanged, so the replays need no reload.
+    config = make_config(ti_depth=1, fi_key=0x6B5, profile_en=0x1, ncp_blocks=2)
+    low, high = 3000, 3256
+    key = config['fi_key']
+    tail = [(k, k + 1) for k in range(low, high) if deinterleaver.position(k, key, False) >= 4096 - DRAIN_TAIL]
+    prof_words = narrow_profiles(False, low, high, [8, 0, 0, 0], notches=tail, continual=[3010, 3201])
+    symbols, info = transmit.make_case(config, prof_words, 1, 41, channel='smooth', snr_db=None,
+                                       plan=lambda s, cells, rng: [(0, 0)])
+    est_words = transmit.estimate_words(info['channel'][0], False)
+    result = write_case('drain', config, prof_words, est_words, symbols)
+    for w in estimate_word_list(prof_words, False):
+        assert result['est_words_after'][w] == est_words[w], 'drain estimates move'
+    assert [beats[0][1] for beats in result['ncp_beats']] == [0]
+    data = info['data'][0]['codewords'][0]['subcarriers']
+    last = max(deinterleaver.position(k, key, False) for k in data)
+    assert last < 4096 - DRAIN_TAIL, last
+    assert len(result['data_symbols'][0]['llr_beats']) == len(data)
+
+
 def all_excluded():
     config = make_config(ti_depth=1, profile_en=0x1, ncp_blocks=3)
     prof_words = transmit.make_profiles(False, [4, 0, 0, 0], excluded=[(0, 4096)])
@@ -634,6 +659,7 @@ def main():
     ncp_low_level('ncp_low_clean', 0.375, 0, 77)
     ncp_low_level('ncp_low_noise', 0.40, 0.3, 78)
     band_edges()
+    drain()
 
 
 if __name__ == '__main__':

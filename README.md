@@ -85,10 +85,14 @@ Open (each in `signoff/pending`):
   ECO round buffers slow scan-enable nets of scan flops only, so this branch
   stayed unbuffered. The fix is a buffer on that branch in the third round.
 - Size: 102,952 placed cells, above the planned 100,000.
-- Bench: the demapper's split-stage idle flag and the `iteration` reset value
-  (not visible at the ports) survive the mutant draw. The received level
-  range is 4.1 dB wide (0.365 to 0.583 of full scale). The bench runs take
-  45 s, over the 40 s at which the sign-off command warns.
+- Bench: the `iteration` reset value (not visible at the ports) survives the
+  mutant draw. The split-stage idle flag, the other survivor, now fails the
+  stalls run when it is held at 1 in a copy of the RTL, but the mutant check
+  has not been run again. The received level range is 4.1 dB wide (0.365 to
+  0.583 of full scale). The bench runs took 45 s before the stalls run gained
+  its `drain` case, which adds about 450,000 cycles (the stalls run went from
+  3 s to 12 s on a busy machine), so they are further over the 40 s at which
+  the sign-off command warns.
 - Views: written from the twelfth pass's final database, which is not signed
   off. doc/integration.rst gives the new outline and copy pitch, but its
   clock, port, power-strap, IR and scan figures are still the ninth pass's.
