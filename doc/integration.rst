@@ -7,9 +7,9 @@ the shared FFT engine to the north and the deinterleaver memory to the south.
 These notes give what the top-level owner needs beyond the interface
 description, which holds every port, its protocol and its timing budget.
 
-Every figure below comes from the ninth pass's final database (run record
-"Ninth pass: scan chains by leaf group, routed and signed off") and from the
-views written from it. A later run will refresh them. Every figure that
+Every figure below comes from the thirteenth pass's final database (run
+record "Thirteenth pass: the scan-enable branch and sign-off") and from the
+views written from it. Every figure that
 involves the SRAMs rests on the macro's typical-only Liberty view with a 10%
 derate either way, so it is an estimate.
 
@@ -88,30 +88,30 @@ pin:
      - Spread in the model (min, max clock tree path)
    * - ``clk``
      - SS
-     - 455.1 ps
-     - 418.9, 491.2 ps
-     - 302.7 to 554.2 ps
+     - 436.9 ps
+     - 400.6, 473.2 ps
+     - 262.9 to 466.6 ps
    * - ``clk``
      - FF
-     - 277.8 ps
-     - 256.5, 299.0 ps
-     - 217.0 to 335.4 ps
+     - 264.3 ps
+     - 242.4, 286.1 ps
+     - 178.2 to 295.0 ps
    * - ``cfg_clk``
      - SS
-     - 141.1 ps
-     - 126.7, 155.5 ps
-     - 110.0 to 133.0 ps
+     - 188.3 ps
+     - 175.3, 207.1 ps
+     - 128.0 to 181.9 ps
    * - ``cfg_clk``
      - FF
-     - 80.9 ps
-     - 73.5, 88.3 ps
-     - 64.2 to 75.0 ps
+     - 108.4 ps
+     - 101.0, 118.2 ps
+     - 79.1 to 111.3 ps
 
 The early and late figures carry the 5% OCV of the block's SDC. The model's
-minimum includes the SRAMs' clock pins, which are clocked 60 ps ahead of the
-registers for their hold. The top must present each clock with a slew of at
-most that of a BUFx2 driving the pin (88 ps at SS on ``clk``, whose pin has
-13.0 fF), because the block's timing was closed with that driver.
+minimum includes the SRAMs' clock pins, which are clocked 60 to 130 ps ahead
+of the registers' mean arrival at SS for their hold. The top must present each clock with a slew of at
+most that of a BUFx2 driving the pin (75 ps at SS on ``clk``, whose pin has
+11.1 fF), because the block's timing was closed with that driver.
 
 Each clock has its own active-low reset, synchronized inside the block:
 ``rst_n`` for ``clk`` and ``cfg_rst_n`` for ``cfg_clk``. Either may be
@@ -124,7 +124,7 @@ bounds that path to 1000 ps without clock latency, with no hold check.
 Power
 =====
 
-``VDD`` and ``VSS`` are pins on M9, 18 straps each, 1.6 um wide and 123.4 um
+``VDD`` and ``VSS`` are pins on M9, 18 straps each, 1.6 um wide and 126.4 um
 long, at a pitch of 21.6 um. The first ``VSS`` strap is centred at
 x = 8.16 um and the first ``VDD`` strap at x = 11.36 um. The top's M9 grid
 must run on the same pitch and offsets over each copy and join these pins
@@ -159,12 +159,12 @@ flow folder).
    * - Chains
      - Clock
      - Flops in each
-   * - 0, 5, 10
+   * - 0 to 2, 4 to 6, 8 to 10, 12, 13
      - ``clk``
-     - 1,121
-   * - 1 to 4, 6 to 9, 11 to 14
+     - 1,297
+   * - 3, 7, 11, 14
      - ``clk``
-     - 1,122
+     - 1,298
    * - 15
      - ``cfg_clk``
      - 98
@@ -236,63 +236,63 @@ same corner. These are the worst figures per port group (ps):
      - FF setup, flat / model
      - FF hold, flat / model
    * - ``fft_*`` (in)
-     - 127.1 / 162.0
-     - 30.5 / 60.5
-     - 363.7 / 388.4
-     - 13.7 / 29.5
+     - 134.0 / 167.6
+     - 16.7 / 47.8
+     - 367.9 / 391.3
+     - 11.9 / 24.8
    * - ``dil_rd_*`` (in)
-     - 179.4 / 205.3
-     - 53.9 / 84.8
-     - 319.3 / 339.0
-     - 21.3 / 35.5
+     - 188.4 / 213.4
+     - 54.8 / 86.7
+     - 321.5 / 339.5
+     - 20.3 / 35.5
    * - ``llr_ready`` (in)
-     - 70.7 / 93.8
-     - 60.6 / 92.1
-     - 252.5 / 270.8
-     - 25.3 / 38.6
+     - 83.2 / 102.5
+     - 56.4 / 89.0
+     - 259.5 / 275.0
+     - 23.2 / 37.1
    * - ``cfg_*`` (in)
-     - 1,885.5 / 1,894.9
-     - 60.1 / 79.2
-     - 1,986.5 / 1,992.1
-     - 20.2 / 30.1
+     - 1,814.3 / 1,828.8
+     - 21.3 / 42.0
+     - 1,952.7 / 1,962.0
+     - 10.0 / 18.3
    * - ``dil_wr_*`` (out)
-     - 288.7 / 296.8
-     - 98.5 / 123.8
-     - 421.9 / 421.1
-     - 40.4 / 56.9
+     - 222.8 / 231.9
+     - 104.9 / 134.0
+     - 378.2 / 378.3
+     - 51.8 / 72.3
    * - ``dil_rd_*`` (out)
-     - 330.6 / 338.8
-     - 125.9 / 150.3
-     - 428.0 / 427.0
-     - 56.1 / 73.0
+     - 305.5 / 314.7
+     - 97.0 / 120.3
+     - 427.3 / 427.5
+     - 42.0 / 57.9
    * - ``llr_*`` (out)
-     - 169.2 / 177.2
-     - 119.9 / 142.5
-     - 338.5 / 337.8
-     - 52.0 / 67.9
+     - 211.0 / 220.1
+     - 92.9 / 114.5
+     - 356.7 / 356.9
+     - 39.7 / 54.1
    * - ``ncp_*`` (out)
-     - 243.0 / 250.6
-     - 110.5 / 136.4
-     - 366.0 / 364.9
-     - 48.2 / 65.8
+     - 196.2 / 205.4
+     - 138.3 / 161.8
+     - 345.4 / 345.7
+     - 60.5 / 74.2
    * - ``cfg_*`` (out)
-     - 1,905.5 / 1,917.2
-     - 116.6 / 118.3
-     - 1,994.1 / 1,999.1
-     - 58.3 / 60.3
+     - 1,891.0 / 1,903.6
+     - 104.5 / 111.9
+     - 1,985.0 / 1,988.2
+     - 48.8 / 54.2
 
 The model reads better than flat timing in three ways, which the top must
 allow for:
 
 - write_timing_model leaves the SDC's derates out of the model, and a check
   arc takes no derate at the top, so an input's setup and hold read better by
-  the OCV on the block's own clock and data paths: up to 40 ps at SS and
-  25 ps at FF.
+  the OCV on the block's own clock and data paths: up to 41 ps at SS and
+  23 ps at FF.
 - Each output has one clock-to-output table, from its latest path. The top's
   early derate on it does not reach the earliest path, so hold at an output
-  reads up to 28 ps better at SS and 19 ps at FF.
+  reads up to 30 ps better at SS and 21 ps at FF.
 - The arcs start from an ideal edge at the clock pin, so a slow clock edge at
-  the pin costs the top up to 12 ps of clock-to-output at SS that the model
+  the pin costs the top up to 13 ps of clock-to-output at SS that the model
   does not show.
 
 Where the top's margin at a block port is smaller than these figures, that
@@ -300,7 +300,7 @@ port is to be timed flat, with this netlist, the SPEF (``read_spef -path``
 for each copy) and the SDC. Note that hold inside a block has read 4 to 6 ps
 worse in flat timing of a whole chip than in the block alone. The model's
 ``rst_n`` arc counts the clock latency that the block's 1000 ps bound
-ignores, so it reads about 380 ps better at SS than flat timing.
+ignores, so it reads about 410 ps better at SS than flat timing.
 
 Caveats
 =======

@@ -33,7 +33,7 @@ EXPLAINED = [
     ("output late", lambda port, field: port["direction"] == "output" and field in ("setup", "latest"),
      {"slow": 15, "fast": 10},
      "the model's arcs start from an ideal edge at the clock pin, while the SDC's BUFx2 on clk gives the flat "
-     "clock root an 88 ps slew at SS"),
+     "clock root a slew of 70 to 90 ps at SS"),
     ("rst_n", lambda port, field: port["name"] == "rst_n" and field == "setup",
      {"slow": 500, "fast": 300},
      "the SDC bounds rst_n to 1000 ps without clock latency, which a Liberty check arc cannot hold, so the "
