@@ -139,10 +139,11 @@ rail's M8 strap nearest the bump, eight points a rail. ``flow/bump_sources.py``
 writes these points into the ``[power]`` table of the sign-off configuration
 from the power grid. Each SRAM counts 3 mW on top of its Liberty power.
 
-With this pattern the block drops 2.58% on ``VDD`` and 2.60% on ``VSS``
-(18.2 mV) of the specification's 3% per rail. The drops of the levels add,
-so the top's path from its bumps to these M9 pins may take at most the
-remaining 0.40% (2.8 mV at TT) on each rail. A different bump pattern needs
+With this pattern the block drops 2.41% on ``VDD`` (16.9 mV) and 2.39% on
+``VSS`` (16.7 mV) of the specification's 3% per rail. The drops of the
+levels add, so the top's path from its bumps to these M9 pins may take at
+most the remaining 0.59% (4.1 mV at TT) on ``VDD`` and 0.61% (4.3 mV) on
+``VSS``. A different bump pattern needs
 the block's drop computed again.
 
 Scan

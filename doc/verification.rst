@@ -466,8 +466,11 @@ below. On the RTL of be5a785, a sign-off run of the function checks alone
 (design, bench, coverage and mutants) caught 29 of 30 and 18 of 20, with
 mutants 9, 105 and 110 left, and its runs reached 99.3% of the lines and 98.1%
 of the branches. With the present bench on the RTL of a208514, the mutant check
-catches 29 of 30 and 19 of 20, with mutants 9 and 107 left. The mutant check
-has not been run again since the ``drain`` case was added to the stalls run.
+catches 29 of 30 and 19 of 20, with mutants 9 and 107 left. With the
+``drain`` case in the stalls run, the thirteenth pass's whole sign-off run
+caught 30 of 30 and 19 of 20, with mutant 107 left (mutant 9 fails
+``+test=stalls``), and its runs reached 99.4% of the lines and 98.2% of the
+branches.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +491,7 @@ has not been run again since the ``drain`` case was added to the stalls run.
        the last data cell of the slot comes long enough after the one before
        it for the rest of the demapper to empty.
      - fails ``+test=stalls`` (a beat after ``drained``, replay 28 of the
-       ``drain`` case) with the flag held at 1 in a copy of the RTL
+       ``drain`` case) in the thirteenth pass's mutant check
    * - ``rtl/ncp_decoder.sv``: bit 0 of the iteration count's reset value
        inverted
      - Nothing. The decoder enters its decode state only from its load state,

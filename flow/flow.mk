@@ -368,9 +368,9 @@ $(eval $(call eco_round,7_eco_clean,7_eco2,ECO_SKEW_KEEP_PORTS=1))
 $(eval $(call eco_round,7_eco2_clean,7_eco3,ECO_SKEW_KEEP_PORTS=1 CLOCK_LEAF_UM=0 ECO_LEAF_SLEW_PS=52 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L))
 # The fourth parts the loads of nets that still break the slew limit less
 # the margin and whose driver the repair may resize, each group behind a
-# buffer of its own: the third round's sign-off (twelfth pass) found the
-# far branch of a scan-enable net over the limit (run record "Thirteenth
-# pass").
+# buffer of its own: after the third round, sign-off found the far branch
+# of a scan-enable net over the limit (run record "Thirteenth pass: the
+# scan-enable branch and sign-off").
 $(eval $(call eco_round,7_eco3_clean,7_eco4,ECO_SKEW_KEEP_PORTS=1 CLOCK_LEAF_UM=0 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L ECO_SLEW_SPLIT_UM=30))
 
 $(FLOW_DIR)/8_final.stamp: $(FLOW_DIR)/$(FINAL_IN).odb flow/load.tcl flow/final.tcl FORCE

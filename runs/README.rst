@@ -361,6 +361,14 @@ Runs past placement
      - none
      - 0 router violations; drc, lvs and routing pass
      - 102,952 cells (check_cells.py)
+   * - fourth ECO round on the twelfth pass's database (``make gds views``, ``d898256``, 12 threads), whole sign-off run on ``443abc4`` (Thirteenth pass: the scan-enable branch and sign-off)
+     - views and own checks (all pass); sign-off: SIGNOFF PASS, 28 passed
+     - +5.6 (sign-off, SS)
+     - 0.0 (sign-off)
+     - +9.3 fast (sign-off)
+     - none
+     - 0 router violations; drc, lvs and routing pass
+     - 102,966 cells (check_cells.py), 16,551 um2 of cells (sign-off)
 
 The records of the bench and of the first synthesis are "First top-level bench
 runs" and "First synthesis and the filter length".
