@@ -94,8 +94,8 @@ Open:
   folder runs the same scripts at 12 threads, but no such run has been made
   since the fourth round was added.
 - CI runs `make test` and `make ci-flow` side by side. A dry run of
-  `.ci/run` on a clean clone of `e0105c7` with an empty HOME passed in
-  990 s.
+  `.ci/run` on a clean clone of `eef563f` with an empty HOME passed in
+  846 s.
 
 ## Use
 
